@@ -1,0 +1,240 @@
+========================
+ess_slice design review
+========================
+
+The plan of the slice was reviewed before any design work, with only the
+requirements and the plan at hand. The findings were worked through on
+concrete cases, step by step: ordinary operation, limits and errors, mode and
+reset changes, and the area, timing and power budgets recomputed. Each row
+gives the failing case, its severity, the change made to the plan and the
+testbench run or run record that covers it. Rows R11 to R15 come from a second
+pass over the plan once its open points had been settled.
+
+Nothing has run yet, so every entry in the last column is planned.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - First run after reset with the lattice loaded, run set and eight
+       indices staged. The start rule required the previous group to be on
+       its last step, which never holds with no group running, so no group
+       starts. A framer gap across step 63 hangs the same way.
+     - high
+     - A group starts when run is set, staging is full, the column path is
+       primed, and either no group runs or the running group is in its last
+       cycle.
+     - ``start_gap`` (planned)
+   * - R2
+     - A word addressed in cycle k reaches the next-column register at edge
+       k+2. Reading column n+1 during step n leaves words 2 and 3 of column n
+       in the copy, and from a stop column 0 is never read. Counts are wrong
+       at half the levels and indices collide.
+     - high
+     - Word q of column n is addressed in cycle 4n − 6 + q. The fetch stops
+       primed with columns 0 and 1 loaded, and primes again from the macros
+       after a core reset or a lattice write.
+     - ``workload``, ``start_gap``, ``reload`` (planned)
+   * - R3
+     - The platform's macro model ORs a write into the old word and starts
+       at X. FIFO entry 0 rewritten by index 256 reads back the OR of both,
+       and a reloaded lattice reads the OR of two lattices.
+     - high
+     - Own write-replace models of both macros, under the macros' names,
+       used in every simulation.
+     - ``workload``, ``reload`` (planned)
+   * - R4
+     - AXI reset alone after an odd number of lattice writes. The request
+       toggle returns to 0 while the core copy stays 1, and the core writes
+       zero data to lattice word 0. A core reset alone replays the last
+       command when it ends.
+     - high
+     - Request and acknowledge toggles. The core decides OKAY or SLVERR when
+       it acts, and the response waits for the acknowledge. During either
+       reset the copy and acknowledge follow the request. Core registers
+       answer SLVERR at once during a core reset.
+     - ``core_reset``, ``axi_reset`` (planned)
+   * - R5
+     - Lane enables written from 11 to 01 while running. Staging holds eight
+       indices for a group that takes four, lane 1 freezes under its gate
+       mid-step, and the merge pairs the wrong labels. From 01 to 11 an idle
+       lane's label is sent.
+     - high
+     - Enables and Emax are sampled when the fill starts, the fill takes
+       4 × (enabled lanes) indices, the enables travel with the labels, and
+       a disabled lane drains its last step.
+     - ``enables`` (planned)
+   * - R6
+     - AXI reset alone returns the index width and limit to their reset
+       values under a FIFO of packed indices, and the rewrite is refused.
+       A lower limit written with staging full drives ρ below 0.
+     - high
+     - Configuration lives in the core domain, reset by ``rst_n``. Width and
+       limit change only with the engine stopped and the input empty, and
+       the limit range is checked.
+     - ``axi_reset``, ``registers`` (planned)
+   * - R7
+     - A core reset clears the pass-through valid, and the neighbour's FEC
+       decoder loses every beat during it.
+     - medium
+     - The pass-through has no reset, and its valid flop samples
+       ``sd_in_valid`` every cycle.
+     - ``core_reset`` (planned)
+   * - R8
+     - The band under the macro row was about 20 um for about 1,750 um² of
+       column registers (92% full), and 45 um lane strips sat at 66 to 84%
+       before routing growth.
+     - high
+     - Regions sized from cell area at no more than 60%. One full-width
+       column band, lanes either side of a pass-through channel, buffer
+       macros movable to the north-west corner.
+     - run record of the first placement, with density and congestion maps
+       (planned)
+   * - R9
+     - S2 as compare, select, then a 113-bit subtract is about 22 levels,
+       about 950 ps in LVT at SS against about 770 ps per stage.
+     - high
+     - S2 forms the three differences in parallel and selects by their
+       borrows (about 14 levels). S1 and S2 may use SLVT within the cap.
+     - run record of placed timing at SS, worst lane paths listed (planned)
+   * - R10
+     - 321 north pins at two M5 tracks each need 31 um, and the 24 um gap
+       also holds power straps.
+     - medium
+     - Gap of at least 32 um, pins alternating between M5 and M7 at a
+       scripted pitch.
+     - run record of the first global route, with the floorplan check
+       (planned)
+   * - R11
+     - After a core reset the packer takes client data at once. The FIFO is
+       no longer empty, so every write of the width or limit is refused and
+       configuration is locked out while the framer sends.
+     - high
+     - ``CTRL.input_enable`` (reset 0) gates the packer, and a flush
+       (``CTRL`` bit 8) empties packer, FIFO and staging while stopped.
+     - ``core_reset``, ``registers`` (planned)
+   * - R12
+     - A lattice read-back arrives while the column path primes after a
+       lattice write, and both want the single macro port.
+     - medium
+     - An access during priming waits without a response until priming
+       ends. A read-back then takes the port for one cycle and leaves the
+       column registers alone, and a write primes again.
+     - ``reload``, ``registers`` (planned)
+   * - R13
+     - Both lane enables clear when a fill starts. The fill samples no lane,
+       and a group of zero blocks either starts or never fills.
+     - high
+     - A fill starts only with at least one enable set. With both clear no
+       settings are sampled, and the engine idles after the running group
+       and keeps its indices.
+     - ``enables`` (planned)
+   * - R14
+     - The order of client bits in an index and the layout of a count word
+       were open. Model and RTL could each choose one, pass their own tests
+       and disagree with firmware.
+     - medium
+     - Client bit 0 first, the earliest stream bit as index bit 0. Mantissa
+       in bits 10:0 and exponent in bits 17:11, level ρ at column bits
+       [18ρ +: 18], column word j in macro j / 4 at address 4n + (j mod 4).
+     - ``workload``, ``corners`` (planned)
+   * - R15
+     - A one-cycle ``aresetn`` pulse ends before the core copy has followed
+       the reset value of the request toggle, and a request appears that was
+       never sent. A one-cycle ``rst_n`` pulse absorbs a request and answers
+       it OKAY without acting on it.
+     - high
+     - Each internal reset is stretched to at least two ``aclk`` periods,
+       and during either reset the error flag of the acknowledge is set, so
+       a request cut by a reset answers SLVERR.
+     - ``core_reset``, ``axi_reset`` (planned)
+
+Observations adopted
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 34 22
+
+   * - ID
+     - Case
+     - Severity
+     - Handling
+     - Covered by
+   * - M1
+     - Three lanes cannot raise throughput through the 4-bit label port.
+     - low
+     - The first synthesis sets ``LANES``. A pointer to three goes back to
+       chip integration before the RTL changes.
+     - run record of the first synthesis (planned)
+   * - M2
+     - Storing whole 2,048-bit columns wastes flops.
+     - low
+     - Only the 1,890 used bits are stored (3,780 flops for next and
+       current).
+     - ``workload`` (planned)
+   * - M3
+     - The energy limit rule and single-lane use were not stated.
+     - low
+     - Emax is inclusive, a multiple of 8 from 64 to 896, and either lane
+       may run alone.
+     - ``registers``, ``enables``, ``corners`` (planned)
+   * - M4
+     - An index at or above the block total drives ρ below 0.
+     - low
+     - ρ is held at 0 or above and a sticky error bit is set.
+     - ``corners`` (planned)
+   * - M5
+     - At narrow widths one client word completes several indices.
+     - low
+     - ``client_ready`` stays low until they are all written.
+     - ``corners`` (planned)
+   * - M6
+     - A port could accept a transfer in the edge its reset is first
+       sampled.
+     - low
+     - Port handshake flops take their reset from the port itself.
+     - ``core_reset``, ``axi_reset`` (planned)
+   * - M7
+     - A core reset cuts a group on the label port.
+     - low
+     - The merge and ``label_valid`` are cleared, and the FEC encoder slice
+       shares ``rst_n``, as the integration notes state.
+     - ``core_reset`` (planned)
+   * - M8
+     - ``aclk`` samples only every other core edge and can miss a pulse.
+     - low
+     - Sticky status bits live in the core domain.
+     - ``registers`` (planned)
+   * - M9
+     - Scan shift could write the macros.
+     - low
+     - ``scan_en`` holds ``ce_in`` and ``we_in`` low in the wrappers.
+     - scan shift simulation (planned)
+   * - M10
+     - The broadcast crossing uses about 85% of the tracks there.
+     - low
+     - Judged at global route with the congestion map.
+     - run record of the first global route (planned)
+   * - M11
+     - The early macro clock costs the flop-to-macro side, and its advance
+       falls to about 35 ps at FF.
+     - low
+     - About 718 ps remain on that side (an estimate), and the remaining hold
+       buffers are checked at FF.
+     - run record of the first clock tree (planned)
+   * - M12
+     - The outline must rest on realistic ASAP7 cell areas.
+     - low
+     - Realistic cell areas give 5,700 to 6,300 um² and a core near
+       184 × 154 um, replaced by the first synthesis.
+     - run record of the first synthesis (planned)

@@ -1,0 +1,611 @@
+=========================
+ess_slice specification
+=========================
+
+Design
+======
+
+``ess_slice`` is the transmit distribution matcher of the coherent DSP. It
+takes client bits from the framer slice, cuts them into block indices of up to
+112 bits and turns each index into 64 amplitude labels by enumerative sphere
+shaping, so that the energy of every block stays within a configured limit.
+The labels go to the FEC encoder slice. The slice also carries the
+neighbour's 320-bit receive soft-decision bus through one register stage.
+
+The block is hardened flat in ASAP7 at 1.0625 GHz with six SRAM macros. We
+build it with two lanes (parameter ``LANES``, default 2). Each lane produces
+one label per cycle, so the slice delivers two amplitudes per cycle
+(2.125 G amplitudes/s), which is eight blocks every 256 cycles. At 112-bit
+indices this consumes 3.5 client bits per cycle on average. The 256 slices of
+the DSP together give 544 G amplitudes/s, which is 136 GBd on four real
+dimensions.
+
+The label port carries exactly two labels a cycle. A third lane would add area
+without throughput, and one lane halves the throughput. The first synthesis
+sets ``LANES`` nearest the planned 52,000 placed cells. If it points at three,
+the label port width goes back to chip integration before the RTL changes.
+
+The ports and registers are specified in *ess_slice interface*.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Job
+   * - ``ess_slice``
+     - top level, instantiates the units and macros, parameter ``LANES``
+   * - ``ess_control``
+     - AXI4-Lite slave on ``aclk``, registers, lattice window, reset
+       stretching, status
+   * - ``ess_packer``
+     - cuts the 32-bit client stream into indices of the configured width
+   * - ``ess_index_buffer``
+     - index FIFO in the two 256x64 macros, staging register and fill
+   * - ``ess_column_fetch``
+     - group and step sequencer, priming, lattice reads, next and current
+       column registers, per-lane broadcast gates
+   * - ``ess_lane``
+     - one lane, four interleaved blocks, four-stage loop
+   * - ``ess_output_merge``
+     - packs lane labels into 4-bit words
+   * - ``ess_passthrough``
+     - the soft-decision register stage
+   * - ``ess_sram_256x128``, ``ess_sram_256x64``
+     - wrappers of ``fakeram_256x128`` and ``fakeram_256x64``
+   * - ``ess_clock_gate``
+     - wrapper of ``ICGx1_ASAP7_75t_L`` with its test enable
+
+Trellis and lattice
+===================
+
+Amplitudes and levels
+---------------------
+
+A label L (0 to 3) selects the amplitude 2L+1 on 8-PAM. Its energy above the
+minimum is 8·d(L), with d = 0, 1, 3 and 6. We track the remaining energy
+budget as a level ρ. The energy limit Emax is inclusive and must be a multiple
+of 8 from 64 to 896. A block starts at ρ0 = (Emax − 64) / 8, which lies
+between 0 and 104, and each step subtracts d of the chosen label.
+
+Count format
+------------
+
+A path count is an 18-bit word with the mantissa m in bits 10:0 and the
+exponent e in bits 17:11. Its value is m·2^e. The hardware accepts any m and
+e, normalised or not.
+
+Firmware builds the lattice from the last column backwards:
+
+- T(63, ρ) = 1 for ρ ≥ 0.
+- T(n, ρ) = round_down(T(n+1, ρ) + T(n+1, ρ−1) + T(n+1, ρ−3) + T(n+1, ρ−6))
+  for n < 63.
+- T(n, ρ) = 0 for every ρ < 0.
+
+round_down(v) keeps v when v < 2^11. Otherwise e = bitlength(v) − 11 and the
+stored value is (v >> e) << e, with m = v >> e. Rounding down keeps the mapping
+from indices to label sequences one-to-one. T(n, ρ) counts the ways to finish
+positions n+1 to 63 from level ρ, which gives 105 levels per column.
+
+Column layout
+-------------
+
+Column n (0 to 63) holds T(n, ρ) for ρ = 0 to 104 in 1,890 bits, with level ρ
+at column bits [18ρ +: 18]. The column is padded to 2,048 bits, which are 16
+words of 128 bits. Column word j (column bits [128j +: 128]) is stored in
+lattice macro j / 4 at address 4n + (j mod 4). Each macro therefore holds one
+quarter of every column in four consecutive words. Word 15 and bits 1,890 to
+1,919 of word 14 are unused. The macro stores them if firmware writes them,
+and the engine ignores them.
+
+Block total and valid indices
+-----------------------------
+
+The number of blocks at level ρ0 is the exact sum
+
+   N(ρ0) = T(0, ρ0) + T(0, ρ0−1) + T(0, ρ0−3) + T(0, ρ0−6),
+
+which is not rounded. An index i is valid when i < N(ρ0). Firmware chooses an
+index width k with 2^k ≤ N(ρ0). N(104) is about 2^117, so every width from 1
+to 112 is usable at Emax = 896.
+
+The walk
+--------
+
+A block is a state (i, ρ) that starts at (index, ρ0). Step n (0 to 63) reads
+three counts from column n:
+
+- c0 = T(n, ρ), c1 = T(n, ρ−1) and c2 = T(n, ρ−3), where a level below 0
+  reads as zero.
+- The prefix sums are P0 = 0, P1 = c0, P2 = c0 + c1 and P3 = c0 + c1 + c2,
+  formed exactly.
+- The label L is the number of P1, P2, P3 that are at or below i.
+- The new index is i − P_L.
+- The new level is ρ − d(L). If d(L) > ρ, the level becomes 0 and the block
+  is flagged in error.
+
+After step 63 a non-zero index also flags the error. Labels are still
+produced after an error by the same rules. A valid index never flags. The error
+is reported as a sticky bit per lane.
+
+The hardware treats any count or prefix sum at or above 2^112 as saturated,
+that is, greater than every index. Because i < 2^112, this gives exactly the
+unbounded comparison, so the reference model uses plain integers. The RTL and
+the model agree bit for bit on every label and every error flag.
+
+Client bit order and index packing
+==================================
+
+Client word w carries stream bits 32w to 32w+31, with bit j of the word as
+stream bit 32w + j. With index width k, index x takes stream bits [xk, xk+k),
+and the earliest stream bit becomes index bit 0. Bits carry across words. An
+index is zero-extended to 112 bits.
+
+At k = 112, index 0 is words 0 to 2 followed by bits 15:0 of word 3 as index
+bits 111:96, and index 1 starts at bit 16 of word 3. At k = 8 one word gives
+four indices, with index 0 in bits 7:0.
+
+The packer writes every completed index into the index FIFO in stream order.
+At narrow widths one client word completes several indices, and
+``client_ready`` stays low until all of them are written.
+
+Groups and steps
+================
+
+All blocks in flight move in lockstep. A group is 4 × (number of enabled
+lanes) blocks, and either lane can run alone. With two lanes block b runs in
+lane b mod 2, slot b / 2. With lane l alone block b runs in lane l, slot b.
+
+Filling the staging register:
+
+- A fill starts in the first cycle in which the staging register is free, run
+  is set and at least one lane enable is set. The staging register is free when
+  the engine is idle or when the running group has taken its blocks into the
+  lanes.
+- The fill samples the lane enables and Emax in that cycle. It then reads
+  exactly 4 × (enabled lanes) FIFO entries, one a cycle as they are available,
+  into staging in block order.
+- While both enables are clear no fill starts and no settings are sampled.
+  A fill in progress when run is cleared completes.
+
+A group starts when run is set, staging is full, the column path is primed,
+and either no group is running or the running group is in its last cycle
+(step 63, cycle 3). Groups therefore follow back to back, and the label stream
+has no bubble at full load.
+
+A group has cycles t = 0 to 255 and step n = t / 4. Slot s of every lane is in
+S0 in cycle 4n+s of its step, in S1 one cycle later, in S2 two and in S3 three
+cycles later. The new block for slot s is loaded by S3 in cycle s−1, which is
+cycles −1 to 2 relative to the group start. In back-to-back operation this is
+the same S3 cycle that gives the last label of the old block in that slot.
+
+The sampled enables and ρ0 travel with the group. The lane clock gates and
+the output merge always use the settings of the group whose labels they carry.
+A lane that is switched off drains its last step before its gates close. A
+write of the enables therefore reaches the first group whose fill starts after
+the write.
+
+Lane loop
+=========
+
+Each block passes four register stages per step. They are named by the
+register they load (``R_sel``, ``R_exp``, ``R_dec``, ``R_state``).
+
+- S0 select. Three 105:1 selections of 18 bits from the lane's broadcast
+  column, at ρ, ρ−1 and ρ−3, with zero below level 0.
+- S1 expand. The mantissas are shifted to their exponents and the prefix sums
+  P1 to P3 are formed, each with a saturation flag.
+- S2 decide. The differences i − P1, i − P2 and i − P3 are formed in parallel.
+  Their borrows are the comparisons, which give the label and pick the new
+  index through a 4:1 select.
+- S3 state. Index, level and label are registered. The label goes to the
+  merge, and the state returns to S0 for the next step. At step 0 the staging
+  register supplies a new block instead.
+
+The loop has four stages because a lane interleaves four blocks. Every stage
+holds a different slot in every cycle, and a block enters S0 again exactly
+four cycles after its previous visit. A fifth stage would need a fifth slot and break the
+interleave, and fewer stages would not fit the logic in the period. The
+3.76 ns of the loop cannot be moved between stages, so each stage must close
+on its own (see Timing budgets). Long paths are fixed inside the four stages.
+
+S2 computes the three differences in parallel on purpose. A compare followed
+by a separate subtract puts two 113-bit carry chains in series, which is
+about 22 logic levels and misses the period. The parallel form is about 14
+levels.
+
+Only S0 reads the column. The later stages carry the selected counts, so a
+column change at the step boundary cannot reach a block in flight. The label
+of slot s at step n leaves S3 in cycle 4n+s+3.
+
+Column fetch
+============
+
+Schedule
+--------
+
+Macro m supplies quarter m of the next-column register, one 128-bit word a
+cycle. All four macros read the same address 4n+q in a cycle, which loads
+beat q of every quarter. Each quarter of the register is placed beside its
+macro, and only the 1,890 used bits are stored (3,780 flops for next and
+current together).
+
+A word addressed in cycle k is captured in the next-column register at edge
+k+2. Edge 4n is the start of step n. In group cycles:
+
+- Word q of column n is addressed in cycle 4n − 6 + q.
+- It lands in the next-column register at edge 4n − 4 + q.
+- The current-column register copies the next one at edge 4n, so it holds
+  column n during cycles 4n to 4n+3.
+
+Column 63 is read in cycles 246 to 249. Column 0 of the following group is
+read in cycles 250 to 253 (steps 62 and 63), and column 1 in cycles 254, 255
+and cycles 0 and 1 of the new group. The macro port is then busy in every
+cycle of a run of back-to-back groups, and no gap is needed between them.
+
+Priming
+-------
+
+When no group follows, the fetch completes the reads of column 1 and stops
+primed, with column 0 in the current register and column 1 in the next. A
+start from idle skips the copy at edge 0, because the current register
+already holds column 0, and the fetch resumes in group cycle 2 with column 2,
+word 0.
+
+Priming reads columns 0 and 1 from the macros in the same order and stops.
+It runs after every core reset and after every lattice write. A group cannot
+start until priming has ended. A lattice access that arrives during priming
+waits until priming ends. A read-back then takes the macro port for one cycle
+and does not touch the column registers.
+
+Broadcast
+---------
+
+The current column drives each lane through its own row of AND gates,
+enabled by a per-lane flop (``bcast_enable``) that is set for the group whose
+step is in S0. These gates are the broadcast repeaters. They sit at the
+source, so the wires of a disabled lane stay still. They are on the broadcast
+path but not on the loop, because the loop enters the selection through ρ.
+
+Index FIFO and staging
+======================
+
+The two 256x64 macros form one FIFO of 256 entries at one address.
+Index bits 63:0 are in ``u_index_lo`` and bits 111:64 in ``u_index_hi``, whose
+bits 63:48 are written as zero. The packer and the fill share the single
+macro port. A read wins a collision, and the packer then holds its entry one
+cycle and keeps ``client_ready`` low while it holds one.
+
+The staging register holds 4 × ``LANES`` × 112 = 896 flops, which is one
+group at full width. At 32 bits a cycle in and 3.5 bits a cycle out, the
+FIFO absorbs a framer burst of about 256 × 112 / 28.5 ≈ 1,000 cycles.
+
+A flush (``CTRL`` bit 8) empties the packer, the FIFO and staging, and aborts
+a fill. It is accepted only while the engine is stopped.
+
+Output order
+============
+
+At each step the labels of a group leave in ascending block order, two to a
+word, with the lower block in bits 1:0.
+
+- With two lanes a word leaves every cycle of the group's label window. Word
+  4n+s carries blocks 2s and 2s+1 at step n, so the words of a step are blocks
+  (0,1), (2,3), (4,5) and (6,7).
+- With one lane a word leaves every other cycle. The words of a step are
+  blocks (0,1) and (2,3).
+
+The label port has no ready signal, so a group never stalls once it has
+started. ``label_data`` holds its last value while ``label_valid`` is low, so
+the port does not toggle while idle.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 16 38
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_lattice_0`` to ``u_lattice_3``
+     - ``fakeram_256x128``
+     - 16.72 × 84.0
+     - count lattice, 64 columns × 4 words each
+   * - ``u_index_lo``, ``u_index_hi``
+     - ``fakeram_256x64``
+     - 16.72 × 42.0
+     - index FIFO, 256 entries of 128 bits
+
+The macros are single-port, with pins on their west edge on M4. Their
+Liberty views are typical only (clock to output 218 ps, setup and hold
+50 ps). We derate these by 10%, and every figure below that rests on them is
+marked as an estimate. Inside each wrapper the macro instance is ``u_macro``.
+
+The platform's simulation model ORs each write into the old word and starts
+from X. Every FIFO entry is rewritten after 256 indices and a lattice can be
+reloaded, so we use our own write-replace models of both macros in every
+simulation (``tb/macros``, with the macros' module names). A read of an
+address that is written in the same cycle returns the old word, the output
+holds while the macro is deselected, and the contents start as X.
+
+The wrappers hold ``ce_in`` and ``we_in`` low while ``scan_en`` is high, so a
+scan shift cannot write the macros.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 12 18 55
+
+   * - Clock
+     - Port
+     - Period
+     - Use
+   * - ``core_clk``
+     - ``clk``
+     - 941.18 ps
+     - everything except the AXI slave
+   * - ``axi_clk``
+     - ``aclk``
+     - 1,882.35 ps
+     - AXI slave and lattice window, rising edges aligned with every other
+       ``core_clk`` edge
+
+Both clocks come from the same divider and are timed together as one
+synchronous family, with no clock groups. The crossings check gets
+``related_clocks`` for them. A path between the two clocks has one core
+period.
+
+Resets
+------
+
+``rst_n`` (core) and ``aresetn`` (AXI) are active low and synchronous to
+their own clock, because the ASAP7 scan flops have no asynchronous reset.
+Each domain has one registered internal reset. The handshake flops at each
+port also take the raw port reset, so a port stops accepting at the first
+edge that samples its reset asserted.
+
+- A core reset alone clears the configuration, engine, packer, FIFO pointers,
+  staging, lanes, output merge and ``label_valid``, and then primes the
+  column path. The lattice contents survive. ``client_ready`` is low during
+  it, and AXI accesses to core state answer SLVERR at once.
+- An AXI reset alone resets the slave, the lattice window registers and the
+  request toggle. The AXI ready signals are low during it. The engine, its
+  configuration and the FIFO are untouched.
+- The pass-through has no reset.
+
+Every access from the AXI side to core state is a request toggle in the
+``aclk`` domain, answered by an acknowledge toggle from the core that carries
+the response data and an error flag. The core decides OKAY or SLVERR from its
+own state when it acts. While either internal reset is asserted, the core's
+copy of the request and the acknowledge follow the request toggle and the
+error flag is set. A request cut by a core reset therefore gets SLVERR.
+
+Each internal reset is stretched so that it stays asserted for at least two
+``aclk`` periods after its port is released (four core cycles for the core,
+two ``aclk`` cycles for AXI). A one-cycle pulse of ``rst_n`` can fall between
+two ``aclk`` edges, and a short ``aresetn`` pulse can end before the core has
+followed the reset value of the request toggle. Without stretching, the two
+toggles would disagree when the reset ends, and a register request would be
+created or lost. With it, both domains see every reset, and request, copy and
+acknowledge are equal when it ends.
+
+Modes
+-----
+
+The modes are ``func`` (both clocks at speed) and ``shift`` (scan shift, both
+clock ports at 100 MHz in phase).
+
+Scan
+====
+
+Scan uses ``scan_en``, ``scan_in[11:0]`` and ``scan_out[11:0]``. The RTL
+declares them with the outputs tied low, and the flow stitches 12 balanced
+chains of at most 1,000 flops each. About 7,700 flops give about 640 per
+chain. A chain passes from ``axi_clk`` flops to ``core_clk`` flops only
+through a lockup latch. The test enable of every ICG is ``scan_en``, so every
+gated bank shifts.
+
+Floorplan
+=========
+
+Size
+----
+
+The outline is a rectangle 1.2 times as wide as tall. Utilization is
+(standard cells + macros) / core area on the netlist the floorplan starts
+from, with scan flops in, at 46%, because the column broadcast is
+wire-bound. The six macros take 4 × 16.72 × 84.0 + 2 × 16.72 × 42.0 =
+7,022 um². With the estimate of 5,700 to 6,300 um² of cells the core area is
+27,700 to 29,000 um², which is 182 × 152 to 186 × 155 um. We start from
+184 × 154 um. The first synthesis replaces the cell estimate, and the outline
+is fixed at RTL freeze.
+
+.. list-table:: Size estimate before synthesis
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Unit
+     - Cells (synthesis)
+     - Flops
+   * - lane (each)
+     - 12,500 to 15,500
+     - 900
+   * - column fetch with broadcast gates
+     - 8,000
+     - 3,780
+   * - packer and index buffer
+     - 3,000
+     - 1,300
+   * - control and AXI
+     - 1,500
+     - 450
+   * - pass-through
+     - 330
+     - 321
+   * - total, two lanes
+     - 37,000 to 43,000
+     - 7,700
+
+Repair, the clock tree and hold buffers bring this near 52,000 placed cells.
+
+Placement
+---------
+
+Regions are sized from their cell area at no more than 60% local density.
+
+- The four lattice macros stand upright against the north edge as two facing
+  pairs. ``u_lattice_0`` (MY) and ``u_lattice_1`` (R0) face a 14 um pin
+  channel west of centre, and ``u_lattice_2`` and ``u_lattice_3`` face one
+  east of centre.
+- A gap of at least 32 um between the pairs carries the pass-through bus from
+  its north pins. Its 321 pins would need 31 um at two M5 tracks each, so they
+  alternate between M5 and M7 at a scripted pitch.
+- The next- and current-column registers form one band across the full width
+  under the macro row, quarter m under macro m. About 1,750 um² of register
+  at 60% needs about 16 um of height across 184 um.
+- The lanes are strips either side of a pass-through channel in the south
+  part, lane 0 west and lane 1 east. Each lane reads the whole column band, so
+  the broadcast crosses the pass-through channel inside the band. The crossing
+  is estimated at about 85% of the tracks there.
+- The pass-through flops sit in the channel at mid-height, in the gap between
+  the macro pairs, with the ``sd_out`` pins centred on the south edge.
+- The two buffer macros stack against the west edge (MY, pins east), with the
+  packer beside their pin edge and the staging register between them and the
+  lanes. If the south part is short of room, they move to the north-west
+  corner beside ``u_lattice_0``, where their 84 um stack fits the macro row.
+- Client, AXI, clock, reset and scan pins (175) are on the west edge clear of
+  the macros, with the control logic behind them. The output merge sits near
+  the east edge with the five label pins.
+
+Scripts find macros and pins by query and derive positions from the outline.
+Soft blockages keep logic out of the channel mouths. We judge each change at
+placement and global route with the congestion map, because the broadcast
+crossing is the point to watch.
+
+Clocking
+========
+
+The clock tree balances ``core_clk`` and ``axi_clk`` together, so crossings
+see the same skew as paths inside a domain. Integrated clock gates sit high in
+the tree to keep idle clock power low. Flops and clock buffers are LVT.
+
+The SRAM clock pins are fed from an earlier tap of the tree, about 60 ps
+ahead of the flops that drive the macros at SS (an estimate). The read side
+gains this time, and the flop-to-macro side loses it. The macro inputs need
+55 ps of hold after derating, and the advance shrinks to about 35 ps at FF,
+so hold repair still adds some delay cells on those inputs, checked at FF.
+
+Power
+=====
+
+Grid
+----
+
+The grid uses M1 and M2 followpins, M5 and M6 straps that also reach the
+macros' supply pins, and an M8 and M9 mesh. The block's supply pins are the
+M9 straps. Signals route up to M7.
+
+The static IR drop must stay within 2% of the supply on each rail. The block
+is flat and has no lower level to share this budget with. For the analysis
+each lattice macro counts 2.5 mW and each buffer macro 1.5 mW, 13 mW in all.
+Both figures are estimates.
+
+Load definitions and targets
+----------------------------
+
+The power ratios use standard-cell power only, with activity from the
+testbench runs. The pass-through stage is excluded from every figure of both
+ratios.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Load
+     - Definition
+     - Target
+   * - full
+     - both lanes enabled, groups back to back, input at the rate they use
+       (3.5 bits a cycle at 112-bit indices)
+     - reference
+   * - half
+     - one lane enabled, input at half the full rate
+     - at most 68% of full
+   * - idle
+     - out of reset with clocks running, no group and no client input
+     - at most 15% of full
+
+At idle the lanes, column registers and packer are gated and the macros are
+deselected. At half load the column path still runs every step, so the
+broadcast gates and clock gates of the disabled lane must hold it still.
+
+Every register bank sits behind an ``ess_clock_gate``, and at least 92% of
+flops must be gated. The next-column register has 16 gates, one per quarter
+and beat, and the current register is gated on its copy. The pass-through
+data register is gated by ``sd_in_valid``.
+
+SLVT is at most 35% of cells. S1 and S2 of the lanes may use SLVT within that
+cap.
+
+Timing budgets
+==============
+
+Setup is closed at SS (0.63 V, 100 C) with 30 ps uncertainty and 5% OCV, and
+hold at FF with 8 ps uncertainty. The external delays are those of the port
+table in *ess_slice interface*. They count from the mean clock arrival at the
+port registers, and the minimum delays are zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 38 22
+
+   * - Path
+     - Derivation
+     - Window
+   * - core period
+     - 1 / 1.0625 GHz
+     - 941.18 ps
+   * - framer input to first flop, less setup
+     - 941.18 − 420 − 30
+     - 491 ps
+   * - clock to label output
+     - 941.18 − 375 − 30
+     - 536 ps
+   * - each pass-through half
+     - 941.18 − 500 − 30
+     - 411 ps
+   * - AXI input on ``axi_clk``
+     - 1,882.35 − 940 − 30
+     - 912 ps
+   * - SRAM output to next-column register, less OCV and setup
+     - 941 − 240 (218 ps + 10%) − 30
+     - 671 ps (estimate)
+   * - flop to SRAM input
+     - 941 − 60 (early tap) − 78 − 55 (setup) − 30
+     - 718 ps (estimate)
+   * - each lane stage, logic only
+     - 941 − 78 (clock to output) − 30, less setup and OCV
+     - about 770 ps
+
+The 671 ps SRAM read window is counted without the early clock tap, which
+adds about 60 ps to it. ``client_ready`` has no budget in the requirements,
+and we give it the framer's 420 ps.
+
+RTL freeze
+==========
+
+The RTL is not frozen yet. The outline above is a starting point derived from
+the cell estimate. At RTL freeze the first synthesis figures set the outline,
+which is then fixed and joins the block's limits. Measured results are kept in
+the run records and the README, not here.
