@@ -131,6 +131,15 @@ After step 63 a non-zero index also flags the error. Labels are still
 produced after an error by the same rules. A valid index never flags. The error
 is reported as a sticky bit per lane.
 
+An index at or above N(ρ0) is a firmware error, but the flag is certain only
+for indices at or above the exact number of sequences within the limit. The
+rounded lattice leaves some sequences without an index, and an index between
+N(ρ0) and that exact number can reach one of them with a zero remainder and no
+flag. Below ρ0 = 6 (Emax 104) the first label of every index at or above
+N(ρ0) is 3 and exceeds the level, so there every such index is flagged. We
+accept the gap, because the energy limit still holds for every block and a
+full check would need a fourth count and a 112-bit compare in the lane loop.
+
 The hardware treats any count or prefix sum at or above 2^112 as saturated,
 that is, greater than every index. Because i < 2^112, this gives exactly the
 unbounded comparison, so the reference model uses plain integers. The RTL and
