@@ -452,6 +452,11 @@ Engine control
 A group starts when run is set, the staging register holds its indices and
 the column path is primed. The fill that stages a group samples the lane
 enables and Emax in its first cycle and takes 4 × (enabled lanes) indices.
+A fill opens as soon as the staging register is free while run and a lane
+enable are set, even with the FIFO empty, and it then waits for indices. An
+open fill counts as staged input, so ``STATUS.input_empty`` stays clear and
+``ENERGY_LIMIT`` and ``INDEX_WIDTH`` writes are refused until run is cleared
+and the input is flushed.
 
 .. list-table:: Writes while the engine runs
    :header-rows: 1
@@ -583,8 +588,9 @@ effect as a longer one, and it neither creates nor loses a register request.
      - unaffected
 
 A register request that is outstanding when a core reset begins answers
-SLVERR. If it was a lattice write, the word may or may not have been written,
-and firmware repeats it. A request outstanding when an AXI reset begins gets
+SLVERR, unless the core had already carried it out, in which case it keeps its
+OKAY. A lattice write that answers SLVERR was not written, because the macro
+write is dropped when the reset rises in the cycle before the macro edge. A request outstanding when an AXI reset begins gets
 no response. The core either performs it in full or drops it, and a lattice
 word is never partly written.
 
