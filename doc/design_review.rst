@@ -10,7 +10,8 @@ gives the failing case, its severity, the change made to the plan and the
 testbench run or run record that covers it. Rows R11 to R15 come from a second
 pass over the plan once its open points had been settled.
 
-Nothing has run yet, so every entry in the last column is planned.
+A testbench run named in the last column passes in ``signoff run --only bench``, and the run
+records are in ``runs/``. An entry marked planned has not run yet.
 
 Findings
 ========
@@ -33,7 +34,7 @@ Findings
      - A group starts when run is set, staging is full, the column path is
        primed, and either no group runs or the running group is in its last
        cycle.
-     - ``start_gap`` (planned)
+     - ``start_gap``
    * - R2
      - A word addressed in cycle k reaches the next-column register at edge
        k+2. Reading column n+1 during step n leaves words 2 and 3 of column n
@@ -43,7 +44,7 @@ Findings
      - Word q of column n is addressed in cycle 4n − 6 + q. The fetch stops
        primed with columns 0 and 1 loaded, and primes again from the macros
        after a core reset or a lattice write.
-     - ``workload``, ``start_gap``, ``reload`` (planned)
+     - ``workload``, ``start_gap``, ``reload``
    * - R3
      - The platform's macro model ORs a write into the old word and starts
        at X. FIFO entry 0 rewritten by index 256 reads back the OR of both,
@@ -51,7 +52,7 @@ Findings
      - high
      - Own write-replace models of both macros, under the macros' names,
        used in every simulation.
-     - ``workload``, ``reload`` (planned)
+     - ``workload``, ``reload``
    * - R4
      - AXI reset alone after an odd number of lattice writes. The request
        toggle returns to 0 while the core copy stays 1, and the core writes
@@ -62,7 +63,7 @@ Findings
        it acts, and the response waits for the acknowledge. During either
        reset the copy and acknowledge follow the request. Core registers
        answer SLVERR at once during a core reset.
-     - ``core_reset``, ``axi_reset`` (planned)
+     - ``core_reset``, ``axi_reset``
    * - R5
      - Lane enables written from 11 to 01 while running. Staging holds eight
        indices for a group that takes four, lane 1 freezes under its gate
@@ -72,7 +73,7 @@ Findings
      - Enables and Emax are sampled when the fill starts, the fill takes
        4 × (enabled lanes) indices, the enables travel with the labels, and
        a disabled lane drains its last step.
-     - ``enables`` (planned)
+     - ``enables``
    * - R6
      - AXI reset alone returns the index width and limit to their reset
        values under a FIFO of packed indices, and the rewrite is refused.
@@ -81,14 +82,14 @@ Findings
      - Configuration lives in the core domain, reset by ``rst_n``. Width and
        limit change only with the engine stopped and the input empty, and
        the limit range is checked.
-     - ``axi_reset``, ``registers`` (planned)
+     - ``axi_reset``, ``registers``
    * - R7
      - A core reset clears the pass-through valid, and the neighbour's FEC
        decoder loses every beat during it.
      - medium
      - The pass-through has no reset, and its valid flop samples
        ``sd_in_valid`` every cycle.
-     - ``core_reset`` (planned)
+     - ``core_reset``
    * - R8
      - The band under the macro row was about 20 um for about 1,750 um² of
        column registers (92% full), and 45 um lane strips sat at 66 to 84%
@@ -97,7 +98,7 @@ Findings
      - Regions sized from cell area at no more than 60%. One full-width
        column band, lanes either side of a pass-through channel, buffer
        macros movable to the north-west corner.
-     - run record of the first placement, with density and congestion maps
+     - trial-placement run record, density map; congestion at global route
        (planned)
    * - R9
      - S2 as compare, select, then a 113-bit subtract is about 22 levels,
@@ -105,14 +106,14 @@ Findings
      - high
      - S2 forms the three differences in parallel and selects by their
        borrows (about 14 levels). S1 and S2 may use SLVT within the cap.
-     - run record of placed timing at SS, worst lane paths listed (planned)
+     - trial-placement run record, worst lane paths at SS
    * - R10
      - 321 north pins at two M5 tracks each need 31 um, and the 24 um gap
        also holds power straps.
      - medium
      - Gap of at least 32 um, pins alternating between M5 and M7 at a
        scripted pitch.
-     - run record of the first global route, with the floorplan check
+     - ``make check-floorplan`` (gap, pin layers and pitch); global route
        (planned)
    * - R11
      - After a core reset the packer takes client data at once. The FIFO is
@@ -121,7 +122,7 @@ Findings
      - high
      - ``CTRL.input_enable`` (reset 0) gates the packer, and a flush
        (``CTRL`` bit 8) empties packer, FIFO and staging while stopped.
-     - ``core_reset``, ``registers`` (planned)
+     - ``core_reset``, ``registers``
    * - R12
      - A lattice read-back arrives while the column path primes after a
        lattice write, and both want the single macro port.
@@ -129,7 +130,7 @@ Findings
      - An access during priming waits without a response until priming
        ends. A read-back then takes the port for one cycle and leaves the
        column registers alone, and a write primes again.
-     - ``reload``, ``registers`` (planned)
+     - ``reload``, ``registers``
    * - R13
      - Both lane enables clear when a fill starts. The fill samples no lane,
        and a group of zero blocks either starts or never fills.
@@ -137,7 +138,7 @@ Findings
      - A fill starts only with at least one enable set. With both clear no
        settings are sampled, and the engine idles after the running group
        and keeps its indices.
-     - ``enables`` (planned)
+     - ``enables``
    * - R14
      - The order of client bits in an index and the layout of a count word
        were open. Model and RTL could each choose one, pass their own tests
@@ -146,7 +147,7 @@ Findings
      - Client bit 0 first, the earliest stream bit as index bit 0. Mantissa
        in bits 10:0 and exponent in bits 17:11, level ρ at column bits
        [18ρ +: 18], column word j in macro j / 4 at address 4n + (j mod 4).
-     - ``workload``, ``corners`` (planned)
+     - ``workload``, ``corners``
    * - R15
      - A one-cycle ``aresetn`` pulse ends before the core copy has followed
        the reset value of the request toggle, and a request appears that was
@@ -156,7 +157,7 @@ Findings
      - Each internal reset is stretched to at least two ``aclk`` periods,
        and during either reset the error flag of the acknowledge is set, so
        a request cut by a reset answers SLVERR.
-     - ``core_reset``, ``axi_reset`` (planned)
+     - ``core_reset``, ``axi_reset``
 
 Observations adopted
 ====================
@@ -175,46 +176,46 @@ Observations adopted
      - low
      - The first synthesis sets ``LANES``. A pointer to three goes back to
        chip integration before the RTL changes.
-     - run record of the first synthesis (planned)
+     - trial-placement run record
    * - M2
      - Storing whole 2,048-bit columns wastes flops.
      - low
      - Only the 1,890 used bits are stored (3,780 flops for next and
        current).
-     - ``workload`` (planned)
+     - ``workload``
    * - M3
      - The energy limit rule and single-lane use were not stated.
      - low
      - Emax is inclusive, a multiple of 8 from 64 to 896, and either lane
        may run alone.
-     - ``registers``, ``enables``, ``corners`` (planned)
+     - ``registers``, ``enables``, ``corners``
    * - M4
      - An index at or above the block total drives ρ below 0.
      - low
      - ρ is held at 0 or above and a sticky error bit is set.
-     - ``corners`` (planned)
+     - ``corners``
    * - M5
      - At narrow widths one client word completes several indices.
      - low
      - ``client_ready`` stays low until they are all written.
-     - ``corners`` (planned)
+     - ``corners``
    * - M6
      - A port could accept a transfer in the edge its reset is first
        sampled.
      - low
      - Port handshake flops take their reset from the port itself.
-     - ``core_reset``, ``axi_reset`` (planned)
+     - ``core_reset``, ``axi_reset``
    * - M7
      - A core reset cuts a group on the label port.
      - low
      - The merge and ``label_valid`` are cleared, and the FEC encoder slice
        shares ``rst_n``, as the integration notes state.
-     - ``core_reset`` (planned)
+     - ``core_reset``
    * - M8
      - ``aclk`` samples only every other core edge and can miss a pulse.
      - low
      - Sticky status bits live in the core domain.
-     - ``registers`` (planned)
+     - ``registers``
    * - M9
      - Scan shift could write the macros.
      - low
@@ -237,4 +238,4 @@ Observations adopted
      - low
      - Realistic cell areas give 5,700 to 6,300 um² and a core near
        184 × 154 um, replaced by the first synthesis.
-     - run record of the first synthesis (planned)
+     - trial-placement run record

@@ -560,8 +560,8 @@ deselected. At half load the column path still runs every step, so the
 broadcast gates and clock gates of the disabled lane must hold it still.
 
 Every register bank sits behind an ``ess_clock_gate``, and at least 92% of
-flops must be gated. The next-column register has 16 gates, one per quarter
-and beat, and the current register is gated on its copy. The pass-through
+flops must be gated. The next-column register has one gate per 128-bit word
+it stores, 15 in all, and the current register is gated on its copy. The pass-through
 data register is gated by ``sd_in_valid``.
 
 SLVT is at most 35% of cells. S1 and S2 of the lanes may use SLVT within that
@@ -610,6 +610,26 @@ port registers, and the minimum delays are zero.
 The 671 ps SRAM read window is counted without the early clock tap, which
 adds about 60 ps to it. ``client_ready`` has no budget in the requirements,
 and we give it the framer's 420 ps.
+
+Known limitations
+=================
+
+These were found by the testbench and by reading the RTL against this
+specification. None breaks a requirement, and each is kept on purpose.
+
+- The packer writes one index a cycle but accepts a client word only when
+  the word it holds has been used, so at width 112 it takes about 18.7 bits a
+  cycle (four words every seven cycles). The framer's bursts are absorbed by
+  the index FIFO, and the engine needs only 112 × 8 bits every 256 cycles.
+- A group that starts from idle, right after the previous group has ended,
+  waits four cycles while the column path primes its first columns again. At
+  full load groups follow back to back and this bubble does not occur.
+- The internal core reset is stretched by four core cycles after ``rst_n``
+  rises. An AXI access to core state in that time answers SLVERR, and
+  ``RESET_STATUS`` shows the stretch.
+- The plan gives the next-column register 16 gates, one per quarter and beat.
+  It has 15, because the 1,890 bits fill 14 words and 98 bits of a 15th, and
+  the 16th word of a column is never stored.
 
 RTL freeze
 ==========

@@ -1,0 +1,62 @@
+# PATHS
+set design ess_slice
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set func_sdc constraints/$design.func.sdc
+file mkdir $build_dir/reports
+
+source [file join [file dirname [info script]] .. lib flow.tcl]
+set_thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
+
+# LIBRARIES
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef $platform_dir/lef/fakeram_256x64.lef]
+set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x128.lib $platform_dir/lib/NLDM/fakeram_256x64.lib]
+
+# Setup is judged at SS. The RVT buffers are the port drivers of the constraints.
+# The macros have one typical view, which serves every corner.
+set corner_libs {}
+set libs {}
+foreach vt {LVT SLVT} {
+    lappend libs \
+        $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+dict set corner_libs ss $libs
+
+# RVT is loaded for the port drivers only, so repair stays on LVT and SLVT.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
+
+# FLOORPLAN
+set utilization 0.46                 ;# (cells + macros) / core, scan flops counted
+set aspect 1.2                       ;# die width / height
+set core_margin 2.16                 ;# eight rows
+set site asap7sc7p5t
+set lattice_master fakeram_256x128
+set index_master fakeram_256x64
+set lattice_channel 14.0             ;# between the faces of a lattice pair
+set pair_gap 34.0                    ;# between the pairs, pass-through bus
+set min_pair_gap 32.0
+set macro_halo 2.0
+set min_index_channel 8.0            ;# index macro pins to the back of u_lattice_0
+set channel_mouth 6.0                ;# soft blockage below a channel
+set bus_pin_pitch 0.096              ;# pass-through pins, M5 and M7 in turn
+set bus_pin_layers {M5 M7}
+set side_pin_layer M4
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PLACEMENT
+set place_density 0.60
