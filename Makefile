@@ -16,7 +16,7 @@ RTL     := $(sort $(wildcard rtl/*.sv))
 SETUP   := flow/$(DESIGN)/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
 SDC     := constraints/$(DESIGN).func.sdc
 
-.PHONY: all synth floorplan place clock check-floorplan check-floorplan-bad ci route finish views signoff clean FORCE
+.PHONY: all synth floorplan place clock groute route finish check-floorplan check-floorplan-bad ci views signoff clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -32,13 +32,22 @@ $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(RTL) flow/synth.tcl)
 
 $(BUILD)/floorplan.stamp: FORCE
-	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/power.tcl)
+	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/power.tcl flow/$(DESIGN)/scan.tcl)
 
 $(BUILD)/place.stamp: FORCE
-	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/place.tcl)
+	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/place.tcl flow/$(DESIGN)/scan.tcl)
 
 $(BUILD)/clock.stamp: FORCE
 	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/clock.tcl)
+
+$(BUILD)/groute.stamp: FORCE
+	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/groute.tcl)
+
+$(BUILD)/route.stamp: FORCE
+	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/route.tcl)
+
+$(BUILD)/final.stamp: FORCE
+	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/finish.tcl flow/lib/stream_gds.py)
 
 # STAGES
 synth: $(BUILD)/synth.v
@@ -82,6 +91,7 @@ check-floorplan-bad: $(BUILD)/place.odb
 	@echo "check_floorplan rejected the moved pin"
 
 include scripts/checks.mk
+include scripts/power.mk
 
 # CONTINUOUS INTEGRATION
 # Each signoff run has its own folder, since a run empties the folder it writes to.
@@ -91,12 +101,55 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb --out build/signoff/early
-	$(MAKE) check-floorplan check-floorplan-bad check-xprop check-xprop-bad check-vt check-vt-bad check-gating check-gating-bad
+	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-scan-bad check-scan check-scan-bad
+	$(MAKE) check-xprop check-xprop-bad check-vt check-vt-bad check-gating check-gating-bad
 
-# LATER STAGES
-route finish views signoff:
-	@echo "make $@: this stage is not part of the flow yet" >&2
-	@exit 1
+groute: $(BUILD)/groute.odb
+$(BUILD)/groute.odb: $(BUILD)/clock.odb $(BUILD)/groute.stamp
+	$(OPENROAD) flow/$(DESIGN)/groute.tcl > $(BUILD)/logs/groute.log 2>&1 || { tail -n 20 $(BUILD)/logs/groute.log; exit 1; }
+	@head -4 $(BUILD)/reports/groute_timing.txt
+
+route: $(BUILD)/route.odb
+$(BUILD)/route.odb: $(BUILD)/groute.odb $(BUILD)/route.stamp
+	$(OPENROAD) flow/$(DESIGN)/route.tcl > $(BUILD)/logs/route.log 2>&1 || { tail -n 20 $(BUILD)/logs/route.log; exit 1; }
+	@grep -E "Number of violations|Total wire length" $(BUILD)/logs/route.log | tail -n 2
+
+# The GDS takes each cell's layout from the platform. The fakeram macros have an abstract only,
+# so they stay empty cells in the stream.
+PLATFORM  := $(FLOW_HOME)/platforms/asap7
+CELL_GDS  := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds,$(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds,$(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+LEFS      := $(PLATFORM)/lef/asap7_tech_1x_201209.lef,$(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef,$(PLATFORM)/lef/fakeram_256x128.lef,$(PLATFORM)/lef/fakeram_256x64.lef
+
+finish: $(BUILD)/final.gds
+$(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/final.stamp
+	$(OPENROAD) flow/$(DESIGN)/finish.tcl > $(BUILD)/logs/finish.log 2>&1 || { tail -n 20 $(BUILD)/logs/finish.log; exit 1; }
+	@head -4 $(BUILD)/reports/final_timing.txt
+
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	klayout -zz -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd lefs=$(LEFS) -rd def_file=$(BUILD)/final.def \
+	    -rd gds_files=$(CELL_GDS) -rd design=$(DESIGN) -rd allow_empty='fakeram_.*' -rd out_file=$@ \
+	    -r flow/lib/stream_gds.py > $(BUILD)/logs/stream_gds.log 2>&1 || { tail -n 20 $(BUILD)/logs/stream_gds.log; exit 1; }
+	@tail -n 1 $(BUILD)/logs/stream_gds.log
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own, so the fast view never takes slow delays.
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+$(VIEWS)/$(DESIGN)_ss.lib: $(BUILD)/final.gds flow/$(DESIGN)/views.tcl
+	VIEW_CORNER=ss $(OPENROAD) flow/$(DESIGN)/views.tcl > $(BUILD)/logs/views_ss.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_ss.log; exit 1; }
+$(VIEWS)/$(DESIGN)_ff.lib: $(BUILD)/final.gds flow/$(DESIGN)/views.tcl
+	VIEW_CORNER=ff $(OPENROAD) flow/$(DESIGN)/views.tcl > $(BUILD)/logs/views_ff.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_ff.log; exit 1; }
+
+# SIGN-OFF
+# The whole run of the sign-off command, then the project's own checks on the final design. Every part
+# runs even when one fails, and the target fails if any did.
+OWN_CHECKS := check-floorplan check-xprop check-vt check-gating check-scan check-power check-clock
+
+signoff: views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -220,7 +220,7 @@ Observations adopted
      - Scan shift could write the macros.
      - low
      - ``scan_en`` holds ``ce_in`` and ``we_in`` low in the wrappers.
-     - scan shift simulation (planned)
+     - ``make check-scan`` (scan shift simulation, macro guard)
    * - M10
      - The broadcast crossing uses about 85% of the tracks there.
      - low

@@ -515,6 +515,42 @@ gains this time, and the flop-to-macro side loses it. The macro inputs need
 55 ps of hold after derating, and the advance shrinks to about 35 ps at FF,
 so hold repair still adds some delay cells on those inputs, checked at FF.
 
+The flow builds the tree in three steps:
+
+- The macros' clock pins are taken off the clock before the tree is built.
+  Afterwards one BUFx12 at their centre drives them from the clock port,
+  with BUFx4 delay cells in front of it until the macros are 60 ps ahead of
+  the mean core register at SS.
+- The AXI tree, about 240 registers against 7,500, comes out about 145 ps
+  before the core tree. Delay cells at the ``aclk`` port bring its mean to the
+  core tree's mean, since every AXI register exchanges data with core
+  registers in the same cycle.
+- The pass-through data registers are most of the core clock's port
+  registers, and their small gated tree comes out about 60 ps before the
+  other port registers. Delay cells in front of their clock gate bring them
+  to the mean of the other port registers, from which the port budgets count.
+
+The limits that ``make check-clock`` holds the tree to are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - latest register arrival
+     - 450 ps
+     - 280 ps
+   * - register skew within a clock
+     - 120 ps
+     - 70 ps
+   * - difference of the two clocks' mean arrivals
+     - 30 ps
+     - 30 ps
+   * - macro clock ahead of the mean core register
+     - 20 to 150 ps
+     - 20 to 150 ps
+
 Power
 =====
 

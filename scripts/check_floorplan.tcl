@@ -273,6 +273,204 @@ foreach bterm [$block getBTerms] {
 verdict routing_layers [expr {$top_signal == $m7 && [llength $high_pins] == 0}] \
     "top signal layer M$top_signal, signal pins above M7: [lrange $high_pins 0 3]"
 
+# SCAN CHAINS
+# Each chain is traced from scan_in to scan_out through buffers and inverters, and a flop's clock
+# back through clock gates and buffers to its port.
+set scan_chains 12
+set scan_max_length 1000
+set scan_balance 4                   ;# flops between the longest and the shortest chain
+set scan_clocks {clk core_clk aclk axi_clk}
+
+proc chain_loads {net} {
+    set loads {}
+    set pending [list $net 0]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net parity]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend loads [list port $bterm $parity]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDFH* $master] && $pin eq "SI"} {
+                lappend loads [list flop $inst $parity]
+            } elseif {[string match DLL* $master] && $pin eq "D"} {
+                lappend loads [list lockup $inst $parity]
+            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet] [expr {$parity ^ [string match INV* $master]}]
+                }
+            }
+        }
+    }
+    return $loads
+}
+
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 50} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[dict exists $::scan_clocks [$bterm getName]]} {
+                return [dict get $::scan_clocks [$bterm getName]]
+            }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return unknown
+}
+
+set flop_total 0
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        incr flop_total
+    } elseif {[regexp {^(DFF|SDF|ASYNC)} $master]} {
+        lappend plain_flops [$inst getName]
+    }
+}
+
+set broken {}
+set lengths {}
+set chained 0
+set steps 0
+set latched_steps 0
+set unlatched {}
+set tails {}
+set inverted 0
+set on_chain {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+        lappend broken "scan_in\[$chain\] missing"
+        continue
+    }
+    set net [$scan_in getNet]
+    set length 0
+    set previous ""
+    set lockup ""
+    set last ""
+    while 1 {
+        set loads [chain_loads $net]
+        if {[llength $loads] != 1} {
+            lappend broken "chain $chain has [llength $loads] scan loads after $length flops"
+            break
+        }
+        lassign [lindex $loads 0] kind object parity
+        incr inverted $parity
+        if {$kind eq "port"} {
+            if {[$object getName] ne "scan_out\[$chain\]"} {
+                lappend broken "chain $chain ends on [$object getName]"
+            }
+            break
+        }
+        if {[dict exists $on_chain [$object getName]]} {
+            lappend broken "chain $chain meets [$object getName] twice"
+            break
+        }
+        dict set on_chain [$object getName] 1
+        if {$kind eq "lockup"} {
+            set lockup $object
+            set net [[$object findITerm Q] getNet]
+        } else {
+            set domain [clock_port $object]
+            if {$domain eq "unknown"} {
+                lappend broken "[$object getName] has no clock port"
+            }
+            if {$previous ne "" && $previous ne $domain} {
+                incr steps
+                if {$lockup ne "" && [clock_port $lockup] eq $previous} {
+                    incr latched_steps
+                } elseif {$previous eq "axi_clk"} {
+                    lappend unlatched "chain $chain at [$object getName]"
+                }
+            }
+            set previous $domain
+            set lockup ""
+            set last $object
+            incr length
+            incr chained
+            set net [[$object findITerm QN] getNet]
+        }
+        if {$net eq "NULL"} {
+            lappend broken "chain $chain stops at [$object getName]"
+            break
+        }
+    }
+    lappend lengths $length
+    if {$last ne ""} {
+        lappend tails $last
+    }
+}
+
+set lengths_sorted [lsort -integer $lengths]
+set longest [lindex $lengths_sorted end]
+set shortest [lindex $lengths_sorted 0]
+verdict scan_chains [expr {[llength $broken] == 0 && [llength $lengths] == $scan_chains}] \
+    "[llength $lengths] chains traced from scan_in to scan_out, $inverted inverting links, faults: [lrange $broken 0 3]"
+verdict scan_lengths [expr {[llength $lengths] == $scan_chains && $longest <= $scan_max_length &&
+                             $longest - $shortest <= $scan_balance}] "chains of $shortest to $longest flops"
+verdict scan_flops [expr {$chained == $flop_total && [llength $plain_flops] == 0}] \
+    "$chained of $flop_total scan flops on a chain, flops without scan: [lrange $plain_flops 0 3]"
+verdict scan_lockups [expr {[llength $unlatched] == 0}] \
+    "$steps clock changes along the chains, $latched_steps through a lockup latch, axi_clk to core_clk without: [lrange $unlatched 0 3]"
+
+# A chain must not end on a flop whose data input sees a reset port through logic alone.
+set pending {}
+foreach port {rst_n aresetn} {
+    lappend pending [[$block findBTerm $port] getNet]
+}
+set seen {}
+set first_stages {}
+while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match SDFH* [$master getName]]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                dict set first_stages [$inst getName] 1
+            }
+        } elseif {![$master isBlock] && ![regexp {^(ICG|DLL|DHL)} [$master getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+}
+set bad_tails {}
+foreach tail $tails {
+    if {[dict exists $first_stages [$tail getName]]} {
+        lappend bad_tails [$tail getName]
+    }
+}
+verdict scan_tails [expr {[llength $tails] == $scan_chains && [llength $bad_tails] == 0}] \
+    "[llength $tails] chain ends, on a reset synchroniser's first stage: [lrange $bad_tails 0 3]"
+
 if {$failures > 0} {
     puts "check_floorplan: $failures failed"
     exit 1

@@ -16,8 +16,10 @@ token = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-F
 
 def default_netlist():
     build = Path(__file__).resolve().parent.parent / "build" / "ess_slice"
-    placed = build / "place.v"
-    return placed if placed.exists() else build / "synth.v"
+    for name in ("final.v", "place.v"):
+        if (build / name).exists():
+            return build / name
+    return build / "synth.v"
 
 
 def statements(text):

@@ -15,8 +15,10 @@ physical_cell = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 def default_netlist():
     build = Path(__file__).resolve().parent.parent / "build" / "ess_slice"
-    placed = build / "place.v"
-    return placed if placed.exists() else build / "synth.v"
+    for name in ("final.v", "place.v"):
+        if (build / name).exists():
+            return build / name
+    return build / "synth.v"
 
 
 def main():

@@ -44,3 +44,56 @@ check-gating-bad:
 	fi
 	@grep "^FAIL check_gated_flops: 25.0%" $(CHECK_DIR)/gating_bad.log || \
 	    { echo "check_gated_flops failed, but not on the gated share"; cat $(CHECK_DIR)/gating_bad.log; exit 1; }
+
+# SCAN SHIFT
+.PHONY: check-scan check-scan-bad check-floorplan-scan-bad
+
+check-scan: $(BUILD)/place.odb
+	@mkdir -p $(BUILD)/logs
+	BUILD_DIR=$(BUILD) CHECK_DIR=$(BUILD)/checks/scan scripts/check_scan.sh 2>&1 | tee $(BUILD)/logs/check_scan.log
+
+# The case swaps the scan inputs of flop 100 of chain 2 and flop 300 of chain 5, which sends 448 flops
+# to scan_out[5] and 848 to scan_out[2]. The check must fail, and on those two outputs.
+check-scan-bad: $(BUILD)/place.odb
+	@mkdir -p $(BUILD)/logs
+	@if BUILD_DIR=$(BUILD) CHECK_DIR=$(BUILD)/checks/scan_bad CHECK_EDIT=tests/cases/scan/swapped_si.tcl \
+	    scripts/check_scan.sh > $(BUILD)/logs/check_scan_bad.log 2>&1; then \
+	    echo "check_scan passed two swapped scan inputs"; exit 1; \
+	fi
+	@grep -m 1 "^FAIL check_scan: scan_out\[2\] of" $(BUILD)/logs/check_scan_bad.log && \
+	    grep -m 1 "^FAIL check_scan: scan_out\[5\] of" $(BUILD)/logs/check_scan_bad.log || \
+	    { echo "check_scan failed, but not on scan_out[2] and scan_out[5]"; tail -n 5 $(BUILD)/logs/check_scan_bad.log; exit 1; }
+	@echo "check_scan rejected the swapped scan inputs"
+
+# The case removes the lockup latches and joins their flops directly. check_floorplan must fail on the lockups.
+check-floorplan-scan-bad: $(BUILD)/place.odb
+	@mkdir -p $(BUILD)/logs
+	@if CHECK_EDIT=tests/cases/floorplan/lockup_removed.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BUILD)/logs/check_floorplan_scan_bad.log 2>&1; then \
+	    echo "check_floorplan passed chains without lockup latches"; exit 1; \
+	fi
+	@grep "^FAIL scan_lockups" $(BUILD)/logs/check_floorplan_scan_bad.log || \
+	    { echo "check_floorplan failed, but not on the lockup latches"; tail -n 5 $(BUILD)/logs/check_floorplan_scan_bad.log; exit 1; }
+	@echo "check_floorplan rejected the chains without lockup latches"
+
+# CLOCK TREE
+# Each corner is read in a session of its own.
+.PHONY: check-clock check-clock-bad
+check-clock:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; for corner in ss ff; do \
+	    VIEW_CORNER=$$corner openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl \
+	        > $(CHECK_DIR)/clock_$$corner.log 2>&1 || status=1; \
+	    grep -E "^(PASS|FAIL|check_clock_tree)|rror" $(CHECK_DIR)/clock_$$corner.log; \
+	done; exit $$status
+
+# The case gives the AXI clock 60 ps of extra source latency. The check must fail, and on the balance.
+check-clock-bad:
+	@mkdir -p $(CHECK_DIR)
+	@if VIEW_CORNER=ss CHECK_EDIT=$(CASES)/axi_late.tcl openroad -no_init -no_splash -exit \
+	    scripts/check_clock_tree.tcl > $(CHECK_DIR)/clock_bad.log 2>&1; then \
+	    echo "check_clock_tree passed a late AXI clock"; exit 1; \
+	fi
+	@grep "^FAIL balance_ss" $(CHECK_DIR)/clock_bad.log || \
+	    { echo "check_clock_tree failed, but not on the balance"; tail -n 5 $(CHECK_DIR)/clock_bad.log; exit 1; }
+	@echo "check_clock_tree rejected the late AXI clock"

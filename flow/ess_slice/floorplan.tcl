@@ -234,5 +234,8 @@ puts $report [format "index channel      %10.2f um" $index_channel]
 close $report
 puts [exec cat [report_file floorplan.txt]]
 
+# SCAN FLOPS
+source [file join [file dirname [info script]] scan.tcl]
+swap_scan_flops
 
 save_stage floorplan

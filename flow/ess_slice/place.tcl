@@ -1,10 +1,12 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 load_stage floorplan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+stitch_scan_chains
 estimate_parasitics -placement
 
 # REPAIR

@@ -17,23 +17,32 @@ set cell_lefs [list \
 set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef $platform_dir/lef/fakeram_256x64.lef]
 set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x128.lib $platform_dir/lib/NLDM/fakeram_256x64.lib]
 
-# Setup is judged at SS. The RVT buffers are the port drivers of the constraints.
-# The macros have one typical view, which serves every corner.
+# Setup is judged at SS and hold at FF, and power at TT. The RVT buffers are the port drivers of the
+# constraints. The macros have one typical view, which serves every corner.
 set corner_libs {}
-set libs {}
-foreach vt {LVT SLVT} {
-    lappend libs \
-        $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+foreach corner {SS FF TT} {
+    set libs {}
+    foreach vt {LVT SLVT} {
+        lappend libs \
+            [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_*.lib*] \
+            [glob $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_*.lib*] \
+            [glob $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_*.lib*] \
+            [glob $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_*.lib*] \
+            [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+    }
+    lappend libs [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*]
+    dict set corner_libs [string tolower $corner] $libs
 }
-lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-dict set corner_libs ss $libs
 
-# RVT is loaded for the port drivers only, so repair stays on LVT and SLVT.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
+# A view of one corner is written in a session with only that corner loaded.
+if {[info exists ::env(VIEW_CORNER)]} {
+    set corner_libs [dict filter $corner_libs key $::env(VIEW_CORNER)]
+} else {
+    set corner_libs [dict remove $corner_libs tt]
+}
+
+# RVT is loaded for the port drivers only, so repair stays on LVT and SLVT. Scan flops may be resized.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_ASAP7_75t_R}
 
 # FLOORPLAN
 set utilization 0.46                 ;# (cells + macros) / core, scan flops counted
@@ -60,3 +69,16 @@ set clock_layers M4-M7
 
 # PLACEMENT
 set place_density 0.60
+
+# CLOCK TREE AND HOLD
+set hold_margin 5                    ;# ps, above the 8 ps of uncertainty
+
+# ROUTING
+set route_adjustment 0.25
+# Fill of every flavour, because filler_placement matches the implant of the cells beside each gap (the taps are RVT).
+set fill_cells {}
+foreach vt {L SL R} {
+    foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${base}_ASAP7_75t_$vt
+    }
+}

@@ -16,11 +16,14 @@ proc read_libraries {} {
 }
 
 # TIMING
-# The flow leaves scan_en free, so shift paths are seen by timing and hold repair.
+# The flow leaves scan_en free, so shift paths are seen by timing and hold repair. Setup from scan_en
+# itself is left to the shift mode, whose 10 ns period it has: at the core period its 470 ps input
+# budget would make the clock gates' test enables the worst paths of the block.
 proc setup_timing {} {
     set_dont_use $::dont_use_cells
     read_sdc $::func_sdc
     unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
     set_parasitics_model
 }
 
@@ -52,16 +55,117 @@ proc save_stage {stage} {
     write_def $::build_dir/$stage.def
 }
 
+# CLOCK LATENCY
+# Mean late arrival at a list of clock pins, at the slowest corner loaded. Arrivals are searched first.
+proc mean_arrival {pins} {
+    sta::worst_slack -max
+    set total 0.0
+    foreach pin $pins {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "NULL"} {
+            error "mean_arrival: no clock arrival at [get_full_name $pin]"
+        }
+        set total [expr {$total + [$path arrival]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Clock pins of the registers of one clock, without clock gates and macros.
+proc clock_sinks {clock} {
+    set sinks {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {![string match ICG* $master] && ![string match fakeram* $master]} {
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
+# Clock pins of the registers of one clock that capture from input ports or launch to output ports.
+proc port_register_sinks {clock} {
+    set cells {}
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+        dict set cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+        catch {dict set cells [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1}
+    }
+    set sinks {}
+    foreach pin [clock_sinks $clock] {
+        if {[dict exists $cells [get_full_name [get_cells -of_objects $pin]]]} {
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
+# Puts one buffer in front of a clock net's loads, or of one clock pin when the target is INSTANCE/PIN.
+# The buffer is put at the first load for the legalizer to place.
+proc insert_clock_buffer {target master name} {
+    set block [ord::get_db_block]
+    if {[regexp {^(.+)/([^/]+)$} $target -> inst_name pin_name]} {
+        set loads [list [[$block findInst $inst_name] findITerm $pin_name]]
+        set net [[lindex $loads 0] getNet]
+    } else {
+        set net [$block findNet $target]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+}
+
+# Adds buffers in front of a clock net or pin while its sinks' mean arrival is short of the target by more
+# than half a buffer. Arrivals are in seconds.
+proc delay_clock {target sinks arrival_target master prefix} {
+    estimate_parasitics -placement
+    set arrival [mean_arrival $sinks]
+    set count 0
+    set step 0.0
+    while {$arrival_target - $arrival > $step / 2} {
+        insert_clock_buffer $target $master ${prefix}_$count
+        incr count
+        estimate_parasitics -placement
+        set next [mean_arrival $sinks]
+        set step [expr {$next - $arrival}]
+        set arrival $next
+        if {$count >= 40 || $step <= 0} {
+            error "delay_clock: $count buffers in front of $target, still short of the target"
+        }
+    }
+    puts [format "delay_clock: %d x %s in front of %s, mean arrival %.1f ps, target %.1f ps" \
+        $count $master $target [expr {$arrival * 1e12}] [expr {$arrival_target * 1e12}]]
+    global_connect
+}
+
 # REPORTS
 proc report_file {name} {
     return $::build_dir/reports/$name
 }
 
-# Worst and total negative slack, and the 20 worst paths by slack whatever their group.
+# Worst and total negative slack, worst hold slack, and the 20 worst paths by slack whatever their group.
 proc write_timing_summary {file_name} {
     set summary [open $file_name w]
     puts $summary [format "wns %.1f ps" [sta::worst_slack -max]]
     puts $summary [format "tns %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    puts $summary [format "hold wns %.1f ps" [sta::worst_slack -min]]
+    puts $summary [format "hold tns %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
     puts $summary "worst paths"
     set paths {}
     foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1] {
@@ -72,6 +176,19 @@ proc write_timing_summary {file_name} {
         puts $summary [format "%8.1f  %s -> %s" {*}$path]
     }
     close $summary
+}
+
+# Setup at SS, hold at FF, design rules, skew and area of a stage.
+proc write_stage_reports {stage} {
+    report_checks -corner ss -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 1 > [report_file ${stage}_paths.txt]
+    report_checks -corner ff -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+        -digits 1 > [report_file ${stage}_hold_paths.txt]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file ${stage}_drv.txt]
+    report_clock_skew -digits 1 > [report_file ${stage}_skew.txt]
+    write_timing_summary [report_file ${stage}_timing.txt]
+    report_design_area
+    puts [exec cat [report_file ${stage}_timing.txt]]
 }
 
 # AREA
@@ -203,4 +320,74 @@ proc write_density_map {file_name step target} {
         puts -nonewline $handle [format "%.3f " [expr {$area > 0 ? min(1.0, [lindex $used $index] / $area) : 0.0}]]
     }
     close $handle
+}
+
+# Layer names of a range such as M2-M7.
+proc split_layers {range} {
+    regexp {^M(\d+)-M(\d+)$} $range -> first last
+    set names {}
+    for {set level $first} {$level <= $last} {incr level} {
+        lappend names M$level
+    }
+    return $names
+}
+
+# Routing demand over capacity in bins of the given size, summed over the signal layers, from the global
+# route's guides. One guide uses one track of its layer over its length in the layer's direction. Capacity
+# is the layer's tracks less the global route's adjustment.
+proc write_congestion_map {file_name step layers adjustment} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set size [expr {round($step * $dbu)}]
+    set columns [expr {([$core xMax] - [$core xMin] + $size - 1) / $size}]
+    set rows [expr {([$core yMax] - [$core yMin] + $size - 1) / $size}]
+    set demand [lrepeat [expr {$columns * $rows}] 0.0]
+    set capacity 0.0
+    set horizontal {}
+    foreach name $layers {
+        set layer [[ord::get_db_tech] findLayer $name]
+        dict set horizontal $name [expr {[$layer getDirection] eq "HORIZONTAL"}]
+        set capacity [expr {$capacity + double($size) / [$layer getPitch] * (1.0 - $adjustment)}]
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        foreach guide [$net getGuides] {
+            set name [[$guide getLayer] getName]
+            if {![dict exists $horizontal $name]} continue
+            set box [$guide getBox]
+            set left [expr {max([$box xMin], [$core xMin]) - [$core xMin]}]
+            set right [expr {min([$box xMax], [$core xMax]) - [$core xMin]}]
+            set bottom [expr {max([$box yMin], [$core yMin]) - [$core yMin]}]
+            set top [expr {min([$box yMax], [$core yMax]) - [$core yMin]}]
+            if {$right <= $left || $top <= $bottom} continue
+            # Along the routing direction the guide uses its length; across it, one track in each bin it touches.
+            if {[dict get $horizontal $name]} {
+                set row [expr {(($bottom + $top) / 2) / $size}]
+                for {set column [expr {$left / $size}]} {$column * $size < $right && $column < $columns} {incr column} {
+                    set length [expr {min($right, ($column + 1) * $size) - max($left, $column * $size)}]
+                    set index [expr {$row * $columns + $column}]
+                    lset demand $index [expr {[lindex $demand $index] + double($length) / $size}]
+                }
+            } else {
+                set column [expr {(($left + $right) / 2) / $size}]
+                for {set row [expr {$bottom / $size}]} {$row * $size < $top && $row < $rows} {incr row} {
+                    set length [expr {min($top, ($row + 1) * $size) - max($bottom, $row * $size)}]
+                    set index [expr {$row * $columns + $column}]
+                    lset demand $index [expr {[lindex $demand $index] + double($length) / $size}]
+                }
+            }
+        }
+    }
+    set handle [open $file_name w]
+    puts $handle [format "%.3f %.3f %.3f %d %d %.3f" [expr {double([$core xMin]) / $dbu}] \
+        [expr {double([$core yMin]) / $dbu}] $step $columns $rows 0.7]
+    set worst 0.0
+    foreach value $demand {
+        set ratio [expr {min(1.0, $value / $capacity)}]
+        set worst [expr {max($worst, $ratio)}]
+        puts -nonewline $handle [format "%.3f " $ratio]
+    }
+    close $handle
+    return $worst
 }

@@ -1,0 +1,20 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage route 1
+
+# FINAL DATABASE
+# The database and DEF are written before extraction, which drops the router's patches.
+save_stage final
+write_verilog $build_dir/final.v
+write_verilog -include_pwr_gnd $build_dir/final_pg.v
+write_sdc $build_dir/final.sdc
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+
+# REPORTS
+set_case_analysis 0 [get_ports scan_en]
+write_stage_reports final

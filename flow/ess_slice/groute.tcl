@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage clock 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL ROUTE
+# A quarter of every layer is held back for the detailed router's pin access and the supply vias.
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file [report_file groute_congestion.rpt] -verbose
+
+# REPAIR WITH ROUTED PARASITICS
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file groute_congestion_design.rpt]
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file groute_congestion_timing.rpt]
+check_placement -verbose
+save_stage groute
+
+# REPORTS
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+write_stage_reports groute
+
+# CONGESTION MAP
+set worst_bin [write_congestion_map $build_dir/groute_congestion.txt 5.4 [split_layers $signal_layers] $route_adjustment]
+puts [format "congestion map: worst 5.4 um bin at %.0f%% of its tracks" [expr {100 * $worst_bin}]]
+save_layout_picture $build_dir/groute.def [report_file groute_congestion.png] $build_dir/groute_congestion.txt

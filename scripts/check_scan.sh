@@ -1,0 +1,95 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+build=${BUILD_DIR:-build/ess_slice}
+work=${CHECK_DIR:-build/checks/scan}
+chains=${SCAN_CHAINS:-$build/scan_chains.txt}
+limit=${SCAN_TIMEOUT:-1200}
+stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+
+fail() {
+  echo "FAIL check_scan: $*"
+  exit 1
+}
+
+# INPUTS
+for tool in openroad iverilog vvp timeout; do
+  command -v "$tool" > /dev/null || fail "$tool is not installed"
+done
+for file in "$build/place.odb" "$chains" tb/macros/fakeram_256x128.v tb/macros/fakeram_256x64.v \
+            tests/scan_shift_tb.sv "$stdcell/empty.v"; do
+  [[ -f $file ]] || fail "missing $file"
+done
+if [[ -n ${CHECK_EDIT:-} && ! -f $CHECK_EDIT ]]; then
+  fail "missing $CHECK_EDIT"
+fi
+rm -rf "$work"
+mkdir -p "$work/models"
+
+# NETLIST
+# Written from the placed database without supply pins. CHECK_EDIT, when set, changes the database first.
+cat > "$work/write_netlist.tcl" << 'EOF'
+read_db $::env(SCAN_ODB)
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+    source $::env(CHECK_EDIT)
+}
+write_verilog $::env(SCAN_NETLIST)
+EOF
+if ! SCAN_ODB=$build/place.odb SCAN_NETLIST=$work/place.v SCAN_CHAINS=$chains \
+     timeout 600 openroad -no_init -no_splash -threads 1 -exit "$work/write_netlist.tcl" > "$work/netlist.log" 2>&1; then
+  tail -n 5 "$work/netlist.log"
+  fail "openroad could not write the netlist from $build/place.odb"
+fi
+[[ -s $work/place.v ]] || fail "empty netlist from $build/place.odb"
+
+# CELL MODELS
+# The platform models are RVT only, so each is renamed for every threshold voltage, and the UDPs are
+# kept in one copy. Flop and latch outputs get 20 ps: in a zero-delay run a flop behind a clock gate
+# would otherwise sample its neighbour's new value.
+models=()
+for file in "$stdcell"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_*.v; do
+  [[ -f $file ]] || fail "missing platform model $file"
+  for vt in R L SL; do
+    target=$work/models/${vt}_$(basename "$file")
+    expressions=(-E -e "s/_ASAP7_75t_R\\b/_ASAP7_75t_$vt/g")
+    if [[ $vt != R ]]; then
+      expressions+=(-e '/^primitive/,/^endprimitive/d')
+    fi
+    if [[ $file == *_SEQ_* ]]; then
+      expressions+=(-e 's/^(\s*)buf \((QN?), /\1buf #0.02 (\2, /')
+    fi
+    sed "${expressions[@]}" "$file" > "$target"
+    models+=("$target")
+  done
+done
+models+=("$stdcell/empty.v")
+
+# COMPILE
+# Icarus skips the edge-sensitive ifnone paths of the clock gate models with a "sorry" line, so only
+# its exit status counts.
+if ! timeout 600 iverilog -g2012 -s scan_shift_tb -o "$work/scan.vvp" \
+     tests/scan_shift_tb.sv "$work/place.v" tb/macros/fakeram_256x128.v tb/macros/fakeram_256x64.v \
+     "${models[@]}" > "$work/compile.log" 2>&1; then
+  grep -v "sorry: ifnone" "$work/compile.log" | head -n 20
+  fail "compile error"
+fi
+
+# SIMULATE
+status=0
+timeout "$limit" vvp -n "$work/scan.vvp" +chains="$chains" > "$work/sim.log" 2>&1 || status=$?
+if [[ $status -eq 124 ]]; then
+  fail "simulation timed out after $limit s"
+fi
+grep -E "^(PASS|FAIL) check_scan" "$work/sim.log" || true
+if [[ $status -ne 0 ]]; then
+  tail -n 5 "$work/sim.log"
+  fail "vvp exited with status $status"
+fi
+if grep -q "^FAIL check_scan" "$work/sim.log"; then
+  exit 1
+fi
+if ! grep -q "^PASS check_scan" "$work/sim.log"; then
+  tail -n 5 "$work/sim.log"
+  fail "simulation ended without a result"
+fi

@@ -1,0 +1,25 @@
+POWER_DIR   ?= build/power
+POWER_CASES := tests/cases/power
+
+.PHONY: check-power check-power-bad
+
+# IDLE AND HALF-LOAD POWER RATIOS
+check-power:
+	POWER_DIR=$(POWER_DIR) scripts/power_ratios.sh
+
+# The bad case reuses the copy of the database and the activity of the last check-power run, which is made when
+# missing. Its verdict does not matter here, so its failure is ignored. The flow's databases are not prerequisites,
+# because make would then run the flow to bring them up to date.
+$(POWER_DIR)/full.vcd:
+	-POWER_DIR=$(POWER_DIR) scripts/power_ratios.sh
+
+# The case gives the idle load the full-load activity. The check must fail, and on an idle ratio of exactly 100%,
+# so a design that fails the idle ratio on its own does not hide a check that ignores the case.
+check-power-bad: $(POWER_DIR)/full.vcd
+	@if POWER_DIR=$(POWER_DIR) POWER_EDIT=$(POWER_CASES)/idle_running.tcl scripts/power_ratios.sh \
+	    > $(POWER_DIR)/bad.log 2>&1; then \
+	    echo "power_ratios passed an idle load with full-load activity"; exit 1; \
+	fi
+	@grep "^FAIL power_ratios: idle load at 100.0% of full load" $(POWER_DIR)/bad.log || \
+	    { echo "power_ratios failed, but not on the idle ratio"; tail -n 5 $(POWER_DIR)/bad.log; exit 1; }
+	@echo "power_ratios rejected the idle load with full-load activity"

@@ -1,0 +1,2 @@
+# idle load read from the full-load dump
+dict set activity idle $power_dir/full.vcd
