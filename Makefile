@@ -148,7 +148,7 @@ OWN_CHECKS := check-floorplan check-xprop check-vt check-gating check-scan check
 signoff: views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) SCAN_STAGE=final || status=1; \
 	exit $$status
 
 clean:

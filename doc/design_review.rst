@@ -11,7 +11,7 @@ testbench run or run record that covers it. Rows R11 to R15 come from a second
 pass over the plan once its open points had been settled.
 
 A testbench run named in the last column passes in ``signoff run --only bench``, and the run
-records are in ``runs/``. An entry marked planned has not run yet.
+records named are in ``runs/``.
 
 Findings
 ========
@@ -98,8 +98,8 @@ Findings
      - Regions sized from cell area at no more than 60%. One full-width
        column band, lanes either side of a pass-through channel, buffer
        macros movable to the north-west corner.
-     - trial-placement run record, density map; congestion at global route
-       (planned)
+     - trial-placement run record (density map), trial-global-route run
+       record (congestion map)
    * - R9
      - S2 as compare, select, then a 113-bit subtract is about 22 levels,
        about 950 ps in LVT at SS against about 770 ps per stage.
@@ -113,8 +113,8 @@ Findings
      - medium
      - Gap of at least 32 um, pins alternating between M5 and M7 at a
        scripted pitch.
-     - ``make check-floorplan`` (gap, pin layers and pitch); global route
-       (planned)
+     - ``make check-floorplan`` (gap, pin layers and pitch),
+       trial-global-route run record
    * - R11
      - After a core reset the packer takes client data at once. The FIFO is
        no longer empty, so every write of the width or limit is refused and
@@ -122,7 +122,7 @@ Findings
      - high
      - ``CTRL.input_enable`` (reset 0) gates the packer, and a flush
        (``CTRL`` bit 8) empties packer, FIFO and staging while stopped.
-     - ``core_reset``, ``registers``
+     - ``core_reset``, ``registers``, ``corners``
    * - R12
      - A lattice read-back arrives while the column path primes after a
        lattice write, and both want the single macro port.
@@ -130,7 +130,7 @@ Findings
      - An access during priming waits without a response until priming
        ends. A read-back then takes the port for one cycle and leaves the
        column registers alone, and a write primes again.
-     - ``reload``, ``registers``
+     - ``reload``, ``registers``, ``corners``
    * - R13
      - Both lane enables clear when a fill starts. The fill samples no lane,
        and a group of zero blocks either starts or never fills.
@@ -138,7 +138,7 @@ Findings
      - A fill starts only with at least one enable set. With both clear no
        settings are sampled, and the engine idles after the running group
        and keeps its indices.
-     - ``enables``
+     - ``enables``, ``corners``
    * - R14
      - The order of client bits in an index and the layout of a count word
        were open. Model and RTL could each choose one, pass their own tests
@@ -225,14 +225,14 @@ Observations adopted
      - The broadcast crossing uses about 85% of the tracks there.
      - low
      - Judged at global route with the congestion map.
-     - run record of the first global route (planned)
+     - trial-global-route run record (congestion map)
    * - M11
      - The early macro clock costs the flop-to-macro side, and its advance
        falls to about 35 ps at FF.
      - low
      - About 718 ps remain on that side (an estimate), and the remaining hold
        buffers are checked at FF.
-     - run record of the first clock tree (planned)
+     - trial-clock-tree run record, ``make check-clock``
    * - M12
      - The outline must rest on realistic ASAP7 cell areas.
      - low

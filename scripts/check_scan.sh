@@ -3,6 +3,7 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 build=${BUILD_DIR:-build/ess_slice}
+stage=${SCAN_STAGE:-place}
 work=${CHECK_DIR:-build/checks/scan}
 chains=${SCAN_CHAINS:-$build/scan_chains.txt}
 limit=${SCAN_TIMEOUT:-1200}
@@ -17,7 +18,7 @@ fail() {
 for tool in openroad iverilog vvp timeout; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
-for file in "$build/place.odb" "$chains" tb/macros/fakeram_256x128.v tb/macros/fakeram_256x64.v \
+for file in "$build/$stage.odb" "$chains" tb/macros/fakeram_256x128.v tb/macros/fakeram_256x64.v \
             tests/scan_shift_tb.sv "$stdcell/empty.v"; do
   [[ -f $file ]] || fail "missing $file"
 done
@@ -28,7 +29,7 @@ rm -rf "$work"
 mkdir -p "$work/models"
 
 # NETLIST
-# Written from the placed database without supply pins. CHECK_EDIT, when set, changes the database first.
+# Written from the stage's database without supply pins. CHECK_EDIT, when set, changes the database first.
 cat > "$work/write_netlist.tcl" << 'EOF'
 read_db $::env(SCAN_ODB)
 if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
@@ -36,12 +37,12 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 }
 write_verilog $::env(SCAN_NETLIST)
 EOF
-if ! SCAN_ODB=$build/place.odb SCAN_NETLIST=$work/place.v SCAN_CHAINS=$chains \
+if ! SCAN_ODB=$build/$stage.odb SCAN_NETLIST=$work/place.v SCAN_CHAINS=$chains \
      timeout 600 openroad -no_init -no_splash -threads 1 -exit "$work/write_netlist.tcl" > "$work/netlist.log" 2>&1; then
   tail -n 5 "$work/netlist.log"
-  fail "openroad could not write the netlist from $build/place.odb"
+  fail "openroad could not write the netlist from $build/$stage.odb"
 fi
-[[ -s $work/place.v ]] || fail "empty netlist from $build/place.odb"
+[[ -s $work/place.v ]] || fail "empty netlist from $build/$stage.odb"
 
 # CELL MODELS
 # The platform models are RVT only, so each is renamed for every threshold voltage, and the UDPs are
@@ -63,7 +64,11 @@ for file in "$stdcell"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_*.v; do
     models+=("$target")
   done
 done
-models+=("$stdcell/empty.v")
+# Taps, fill and decap have empty models, also renamed for every flavour.
+for vt in R L SL; do
+  sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$stdcell/empty.v" > "$work/models/${vt}_empty.v"
+  models+=("$work/models/${vt}_empty.v")
+done
 
 # COMPILE
 # Icarus skips the edge-sensitive ifnone paths of the clock gate models with a "sorry" line, so only

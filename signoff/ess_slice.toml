@@ -2,10 +2,13 @@ include = "signoff/ess_slice.limits.toml"
 design = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
+[vars]
+build = "build/ess_slice"                 # signoff run ... -D build=FOLDER judges another build of the flow
+
 [files]
-synth = "build/ess_slice/synth.v"
-odb = "build/ess_slice/final.odb"
-gds = "build/ess_slice/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # MACROS
 [[macro]]

@@ -132,16 +132,30 @@ proc insert_clock_buffer {target master name} {
 }
 
 # Adds buffers in front of a clock net or pin while its sinks' mean arrival is short of the target by more
-# than half a buffer. Arrivals are in seconds.
+# than half a buffer. Arrivals are in seconds. After global routing each new buffer is placed and routed
+# incrementally, so that the arrivals keep the routed parasitics.
+set clock_estimate -placement
+
+proc add_clock_buffer {target master name} {
+    if {$::clock_estimate eq "-global_routing"} {
+        global_route -start_incremental
+        insert_clock_buffer $target $master $name
+        detailed_placement
+        global_route -end_incremental
+    } else {
+        insert_clock_buffer $target $master $name
+    }
+    estimate_parasitics $::clock_estimate
+}
+
 proc delay_clock {target sinks arrival_target master prefix} {
-    estimate_parasitics -placement
+    estimate_parasitics $::clock_estimate
     set arrival [mean_arrival $sinks]
     set count 0
     set step 0.0
     while {$arrival_target - $arrival > $step / 2} {
-        insert_clock_buffer $target $master ${prefix}_$count
+        add_clock_buffer $target $master ${prefix}_$count
         incr count
-        estimate_parasitics -placement
         set next [mean_arrival $sinks]
         set step [expr {$next - $arrival}]
         set arrival $next
