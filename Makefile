@@ -16,7 +16,7 @@ RTL     := $(sort $(wildcard rtl/*.sv))
 SETUP   := flow/$(DESIGN)/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
 SDC     := constraints/$(DESIGN).func.sdc
 
-.PHONY: all synth floorplan place clock groute route finish check-floorplan check-floorplan-bad ci views signoff clean FORCE
+.PHONY: all synth floorplan place clock groute route eco finish check-floorplan check-floorplan-bad ci views signoff clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -46,8 +46,14 @@ $(BUILD)/groute.stamp: FORCE
 $(BUILD)/route.stamp: FORCE
 	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/route.tcl)
 
+$(BUILD)/eco.stamp: FORCE
+	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/eco.tcl $(ECO_SCRIPT))
+
+# The final stage also records which database it starts from.
 $(BUILD)/final.stamp: FORCE
-	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/finish.tcl flow/lib/stream_gds.py)
+	@mkdir -p $(@D)
+	@{ md5sum $(SETUP) $(SDC) flow/$(DESIGN)/finish.tcl flow/lib/stream_gds.py; echo "start $(FINISH_FROM)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # STAGES
 synth: $(BUILD)/synth.v
@@ -120,8 +126,18 @@ PLATFORM  := $(FLOW_HOME)/platforms/asap7
 CELL_GDS  := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds,$(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds,$(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
 LEFS      := $(PLATFORM)/lef/asap7_tech_1x_201209.lef,$(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef,$(PLATFORM)/lef/fakeram_256x128.lef,$(PLATFORM)/lef/fakeram_256x64.lef
 
+# The ECO stage repairs the routed database with extracted parasitics and reroutes only what changed.
+# ECO_SCRIPT may name a script of edits that runs first.
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.stamp
+	$(OPENROAD) flow/$(DESIGN)/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -n 20 $(BUILD)/logs/eco.log; exit 1; }
+	@grep -E "^eco:|Number of violations" $(BUILD)/logs/eco.log | tail -n 2
+
+FINISH_FROM ?= route
+export FINISH_FROM
+
 finish: $(BUILD)/final.gds
-$(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/final.stamp
+$(BUILD)/final.odb: $(BUILD)/$(FINISH_FROM).odb $(BUILD)/final.stamp
 	$(OPENROAD) flow/$(DESIGN)/finish.tcl > $(BUILD)/logs/finish.log 2>&1 || { tail -n 20 $(BUILD)/logs/finish.log; exit 1; }
 	@head -4 $(BUILD)/reports/final_timing.txt
 

@@ -1,6 +1,17 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage route 1
+# The final database starts from the routed one, or from the ECO stage's when FINISH_FROM names it.
+load_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "route"}] 1
+
+# NET NAMES
+# A net that shares an instance's name (the clock delay buffers' outputs) is renamed, because Verilog and
+# SPEF readers take the pair for one object.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+    }
+}
 
 # FINAL DATABASE
 # The database and DEF are written before extraction, which drops the router's patches.

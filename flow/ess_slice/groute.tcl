@@ -9,17 +9,6 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file [report_file groute_congestion.rpt] -verbose
 
-# CLOCK BALANCE WITH ROUTED PARASITICS
-# Routed clock wires make the large core tree about 60 ps slower than the placement estimate, against
-# 15 ps for the AXI tree and the macro tap. Both are delayed again to the targets of the clock stage.
-set clock_estimate -global_routing
-estimate_parasitics -global_routing
-set core_sinks [clock_sinks core_clk]
-delay_clock aclk [clock_sinks axi_clk] [mean_arrival $core_sinks] BUFx4_ASAP7_75t_L axi_clock_routed_delay
-set macro_sinks [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
-delay_clock macro_clock_driver/A $macro_sinks [expr {[mean_arrival $core_sinks] - 60e-12}] BUFx4_ASAP7_75t_L \
-    macro_clock_routed_delay
-
 # REPAIR WITH ROUTED PARASITICS
 estimate_parasitics -global_routing
 repair_design

@@ -68,7 +68,9 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # PLACEMENT
-set place_density 0.60
+# At 0.60 the placer left the east third of the core empty and packed the centre, where the column
+# broadcast crosses the pass-through channel, beyond what detailed routing could clear.
+set place_density 0.45
 
 # CLOCK TREE AND HOLD
 set hold_margin 5                    ;# ps, above the 8 ps of uncertainty
