@@ -670,7 +670,11 @@ specification. None breaks a requirement, and each is kept on purpose.
 RTL freeze
 ==========
 
-The RTL is not frozen yet. The outline above is a starting point derived from
-the cell estimate. At RTL freeze the first synthesis figures set the outline,
-which is then fixed and joins the block's limits. Measured results are kept in
-the run records and the README, not here.
+The RTL is frozen from the first full pass (run record first-full-pass, flow of commit 0b7fc5a).
+That pass called for no RTL change: its setup, hold, slew, clock, drop and DRC misses are in the
+flow and the grid. The outline is fixed with it at 188.244 x 156.870 um (core 183.924 x 152.550
+um), which the sign-off configuration holds as a goal on the die area.
+
+Any later RTL change needs a reason from a report, a review or a failing test. One such reason is
+open now: the half-load power ratio (70.6% against 68%), which rests on the column path running
+for either lane.

@@ -28,3 +28,39 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - not routed (placer estimate: 35 tiles, 0.04%)
      - not run
      - 5,446 um² cells, 7,022 um² macros, 45.9%
+   * - `trial-clock-tree <trial-clock-tree.rst>`_
+     - 92b5e97
+     - clock tree (no scan)
+     - +3.8 ps
+     - 0
+     - +9.9 ps
+     - not routed
+     - not run
+     - 10,202 hold buffers
+   * - `trial-global-route <trial-global-route.rst>`_
+     - 92b5e97
+     - global route (no scan)
+     - +0.2 ps
+     - 0
+     - +7.4 ps
+     - 0
+     - not run
+     - 55,273 cells
+   * - `first-pass-route <first-pass-route.rst>`_
+     - 3ceaf61
+     - detailed route, stopped
+     - −0.1 ps (global route)
+     - −0.1 ps
+     - +4.4 ps
+     - 0 (global); 5,725 markers after 3 iterations
+     - not run
+     - 14,199 um² with macros, 51%
+   * - `first-full-pass <first-full-pass.rst>`_
+     - 0b7fc5a
+     - GDS, whole sign-off run
+     - −181.9 ps
+     - −6,120 ps
+     - −8.9 ps
+     - 0 (global); 1 router marker
+     - 135 markers (2 rules)
+     - 55,037 cells, 7,096 um² cells, 7,022 um² macros

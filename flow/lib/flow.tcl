@@ -132,24 +132,15 @@ proc insert_clock_buffer {target master name} {
 }
 
 # Adds buffers in front of a clock net or pin while its sinks' mean arrival is short of the target by more
-# than half a buffer. Arrivals are in seconds. After global routing each new buffer is placed and routed
-# incrementally, so that the arrivals keep the routed parasitics.
-set clock_estimate -placement
-
+# than half a buffer. Arrivals are in seconds, with the placement estimate of the wires.
 proc add_clock_buffer {target master name} {
-    if {$::clock_estimate eq "-global_routing"} {
-        global_route -start_incremental
-        insert_clock_buffer $target $master $name
-        detailed_placement
-        global_route -end_incremental
-    } else {
-        insert_clock_buffer $target $master $name
-    }
-    estimate_parasitics $::clock_estimate
+    insert_clock_buffer $target $master $name
+    global_connect
+    estimate_parasitics -placement
 }
 
 proc delay_clock {target sinks arrival_target master prefix} {
-    estimate_parasitics $::clock_estimate
+    estimate_parasitics -placement
     set arrival [mean_arrival $sinks]
     set count 0
     set step 0.0

@@ -1,0 +1,21 @@
+name,figure,value
+ess_slice,bench_amplitudes_per_cycle,2
+ess_slice,bench_cycles,59753
+ess_slice,bench_full_from_ns,38602.7
+ess_slice,bench_full_to_ns,55723.5
+ess_slice,bench_half_from_ns,39014.3
+ess_slice,bench_half_to_ns,41665.1
+ess_slice,bench_idle_from_ns,3763.29
+ess_slice,bench_idle_to_ns,6589.29
+ess_slice,cell_area_um2,7095.87
+ess_slice,core_area_um2,28057.6
+ess_slice,die_area_um2,29529.8
+ess_slice,excepted_endpoints,0
+ess_slice,exceptions,2
+ess_slice,hold_slack_ns,-0.008926
+ess_slice,period_ns,0.94118
+ess_slice,power_mw,52.6496
+ess_slice,setup_slack_ns,-0.181873
+ess_slice,synth_cells,42297
+ess_slice,timed_endpoints,33334
+ess_slice,wire_length_um,586827
