@@ -64,3 +64,7 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - 0 (global); 1 router marker
      - 135 markers (2 rules)
      - 55,037 cells, 7,096 um² cells, 7,022 um² macros
+
+``signoff.csv`` holds the main figures of the first full pass, written by
+``signoff run signoff/ess_slice.toml --record``; the check ``record`` holds later runs within 2% of
+it.

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "route"}] 1
 
 # NET NAMES
-# A net that shares an instance's name (the clock delay buffers' outputs) is renamed, because Verilog and
+# A net that shares an instance's name is renamed, because Verilog and
 # SPEF readers take the pair for one object.
 set block [ord::get_db_block]
 foreach net [$block getNets] {

@@ -119,7 +119,7 @@ proc insert_clock_buffer {target master name} {
         }
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     foreach iterm $loads {
         $iterm disconnect
