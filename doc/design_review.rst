@@ -99,7 +99,8 @@ Findings
        column band, lanes either side of a pass-through channel, buffer
        macros movable to the north-west corner.
      - trial-placement run record (density map), trial-global-route run
-       record (congestion map)
+       record (congestion map), first-pass-route run record (detailed
+       routing stalled at the crossing at density 0.60, routed at 0.45)
    * - R9
      - S2 as compare, select, then a 113-bit subtract is about 22 levels,
        about 950 ps in LVT at SS against about 770 ps per stage.
