@@ -16,7 +16,7 @@ RTL     := $(sort $(wildcard rtl/*.sv))
 SETUP   := flow/$(DESIGN)/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
 SDC     := constraints/$(DESIGN).func.sdc
 
-.PHONY: all synth floorplan place clock groute route eco finish check-floorplan check-floorplan-bad ci views signoff clean FORCE
+.PHONY: all synth floorplan place clock groute route eco finish check-floorplan check-floorplan-bad ci signoff clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -147,14 +147,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	    -r flow/lib/stream_gds.py > $(BUILD)/logs/stream_gds.log 2>&1 || { tail -n 20 $(BUILD)/logs/stream_gds.log; exit 1; }
 	@tail -n 1 $(BUILD)/logs/stream_gds.log
 
-# HAND-OFF VIEWS
-# Each corner's timing model is written in a session of its own, so the fast view never takes slow delays.
-VIEWS := $(BUILD)/views
-views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
-$(VIEWS)/$(DESIGN)_ss.lib: $(BUILD)/final.gds flow/$(DESIGN)/views.tcl
-	VIEW_CORNER=ss $(OPENROAD) flow/$(DESIGN)/views.tcl > $(BUILD)/logs/views_ss.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_ss.log; exit 1; }
-$(VIEWS)/$(DESIGN)_ff.lib: $(BUILD)/final.gds flow/$(DESIGN)/views.tcl
-	VIEW_CORNER=ff $(OPENROAD) flow/$(DESIGN)/views.tcl > $(BUILD)/logs/views_ff.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_ff.log; exit 1; }
+include scripts/views.mk
 
 # SIGN-OFF
 # The whole run of the sign-off command, then the project's own checks on the final design. Every part

@@ -2,84 +2,543 @@
 ess_slice integration notes
 ============================
 
-The slice is hardened flat and delivered as a macro with its own power grid up
-to M9. These notes cover what the chip team needs beyond the port and register
-tables in *ess_slice interface*. Figures that come from a run name it, and
-those resting on the SRAMs' typical-only views are estimates.
+The slice is a flat ASAP7 block of 188.244 × 156.870 um with six SRAM macros,
+its own power grid up to M9 and 7,775 scan flops on 12 chains. Slices are
+stacked north to south, and each one passes the soft-decision bus of its
+northern neighbour through one register stage to its southern neighbour. We
+hand it over as a hard macro. Its ports and registers are specified in
+*ess_slice interface*.
+
+Every figure in these notes comes from the final database of the run
+first-full-pass (see *Runs*), either from that run's sign-off or from the
+readback of its views by ``make check-views``. Figures that rest on the SRAMs'
+typical-only views are marked as estimates.
 
 Views
 =====
 
-``make views`` writes the hand-off views from the final database into
-``build/ess_slice/views``:
+``make views`` writes every view from the final database of the same run into
+``build/ess_slice/views``, and then reads each one back with ``make
+check-views``. ``make signoff`` starts with it. The views are not committed,
+and the Makefile rebuilds them.
 
 .. list-table::
    :header-rows: 1
+   :widths: 28 16 56
 
-   * - view
-     - file
-   * - layout
-     - ``ess_slice.gds``, streamed with the platform's cell layouts; the
-       fakeram macros are abstracts in the platform and stay empty cells
+   * - File
+     - View
+     - Content
+   * - ``ess_slice.gds``
+     - layout
+     - final layout with the kit's cell layouts, and the SRAMs as empty
+       cells under the kit's names (4 ``fakeram_256x128``, 2
+       ``fakeram_256x64``), since the kit gives only their abstracts
+   * - ``ess_slice.lef``
+     - abstract
+     - class BLOCK, supply pins on M9, signal pins on M4, M5 and M7, and
+       obstructions over the whole outline on M1 to M9
+   * - ``ess_slice.v``
+     - netlist
+     - 55,043 cells, without taps, fill and decaps, which have no Liberty
+       view
+   * - ``ess_slice_pg.v``
+     - netlist with supplies
+     - 150,391 instances with taps, fill and decaps, and every supply pin on
+       ``VDD`` or ``VSS``, for LVS
+   * - ``ess_slice.spef``
+     - parasitics
+     - extracted from the routed layout with the kit's rules, one set for
+       every corner
+   * - ``ess_slice.func.sdc``, ``ess_slice.shift.sdc``
+     - constraints
+     - one mode each, written out whole, so neither needs a file of a tool's
+       installation
+   * - ``ess_slice_ss.lib``, ``ess_slice_ff.lib``
+     - timing models
+     - each written in a session with only its corner loaded, from the routed
+       design and its SPEF, with an ideal edge at ``clk`` and ``aclk`` and no
+       port drivers
+
+The readback uses the tool that consumes each view at the next level:
+
+- OpenROAD reads the abstract and the netlist with supplies, and checks the
+  outline, the pins against the netlist's ports, their sides and layers, the
+  pass-through alignment, the supply pins and the obstructions.
+- KLayout reads the GDS and checks the top cell against the abstract, the
+  macro cells, the vias on V1 to V8 and the pin labels.
+- OpenSTA reads the netlist and the SPEF, and each SDC alone (the functional
+  one at SS, the shift one at FF). It then reads each timing model in a
+  one-instance top and compares it with flat timing.
+
+``make check-views-bad`` runs the readback on a copy with three faults (no FF
+model, the SS model cut off halfway, and the flow's own functional SDC, which
+sources the sign-off tool's procedures). It passes only when the readback
+fails on all three.
+
+.. list-table:: Readback of the views of first-full-pass
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reader
+     - Result
    * - abstract
-     - ``ess_slice.lef``
+     - 188.244 × 156.870 um, 824 pins, all matching the netlist's ports
+   * - netlist with supplies
+     - 150,391 instances, no supply pin off ``VDD`` or ``VSS``
+   * - GDS
+     - one top cell, 142 cells, 822 signal labels matching the abstract's pins
+   * - netlist and SPEF
+     - 55,043 cells, 55,444 nets, every driver with a load annotated
+   * - functional SDC at SS
+     - worst setup −181.9 ps, no unconstrained endpoint
+   * - shift SDC at FF
+     - worst hold −8.9 ps, 12,738 endpoints untimed in OpenSTA (see Scan)
    * - timing models
-     - ``ess_slice_ss.lib`` and ``ess_slice_ff.lib``, each written in a
-       session with only its corner loaded
-   * - netlist and constraints
-     - ``ess_slice.v``, ``ess_slice.sdc``
-   * - parasitics
-     - ``ess_slice.spef``
-
-The timing models are written with ideal edges on ``clk`` and ``aclk``, so a
-driving cell at the top is not counted twice.
+     - 425 setup and 425 hold arcs, 378 clock-to-output arcs at each corner
 
 Clocks
 ======
 
-``clk`` and ``aclk`` come from the same divider, with ``aclk`` at half the
-rate and rising with every other ``clk`` edge. The block times them as one
-synchronous family, so the top must deliver the two edges together at the
-block's pins, within the skew it budgets for a path inside one clock. The
-block balances the two trees against each other internally (see the
-specification's clocking section). Port budgets count from the mean clock
-arrival at the port registers, so the top sees the block's insertion delay in
-the timing models.
+``clk`` (1.0625 GHz) and ``aclk`` (531.25 MHz) come from the same divider.
+Each rising edge of ``aclk`` comes with every other rising edge of ``clk``.
+The block times the two as one synchronous family without synchronizers, and
+a path between them has one core period. The top must therefore take both
+from the same divider and deliver their common edges to the block's pins
+together, within the skew it allows inside one clock. In scan shift both pins
+carry the same tester clock of up to 100 MHz, in phase.
+
+Every port is launched or captured on the rising edge of its clock by a
+register behind the block's clock tree. The port budgets count from the mean
+clock arrival at the block's registers, not from the clock pin, so a
+neighbour's port registers are in phase with this block when they are
+clocked about one insertion delay after the edge at the block's ``clk`` pin.
+
+.. list-table:: Clock of each port
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - Ports
+     - Clock
+     - Mode
+   * - ``rst_n``, ``client_*``, ``label_*``, ``sd_in_*``, ``sd_out_*``
+     - ``clk``
+     - functional and shift
+   * - ``aresetn``, ``s_axi_*``
+     - ``aclk``
+     - functional and shift
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - shift, held idle in functional mode
+
+.. list-table:: Clock insertion, first-full-pass
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - SS
+     - FF
+   * - mean register arrival, ``clk`` (sign-off)
+     - 367 ps
+     - 223 ps
+   * - mean register arrival, ``aclk`` (sign-off)
+     - 346 ps
+     - 210 ps
+   * - ``clk`` insertion in the model, rising, earliest to latest
+     - 226 to 380 ps
+     - 149 to 261 ps
+   * - ``aclk`` insertion in the model, rising, earliest to latest
+     - 303 to 358 ps
+     - 180 to 223 ps
+   * - ``clk`` pin capacitance
+     - 26.5 fF
+     - 27.0 fF
+   * - ``aclk`` pin capacitance
+     - 2.7 fF
+     - 2.8 fF
+
+The earliest ``clk`` arrival is at the SRAMs, which are clocked from an early
+tap of the tree (see *ess_slice specification*, Clocking).
+
+Constraints and port budgets
+============================
+
+The two SDC views hold the constraints the block was closed against. Minimum
+delays are zero, inputs are driven by ``BUFx2_ASAP7_75t_R`` and the clocks by
+``BUFx4_ASAP7_75t_R``, and every output sees 5 fF. Uncertainty is 30 ps for
+setup and 8 ps for hold, and cells and nets carry ±5% derates (±10% on the
+SRAM macros).
+
+.. list-table:: Maximum external delays
+   :header-rows: 1
+   :widths: 40 12 28 20
+
+   * - Ports
+     - Clock
+     - Functional
+     - Shift
+   * - ``rst_n``
+     - ``clk``
+     - 471 ps in (50%)
+     - 4 ns
+   * - ``aresetn``
+     - ``aclk``
+     - 941 ps in (50%)
+     - 4 ns
+   * - ``client_data``, ``client_valid``
+     - ``clk``
+     - 420 ps in
+     - 4 ns
+   * - ``client_ready``
+     - ``clk``
+     - 420 ps out
+     - 4 ns
+   * - ``label_data``, ``label_valid``
+     - ``clk``
+     - 375 ps out
+     - 4 ns
+   * - ``sd_in_data``, ``sd_in_valid``
+     - ``clk``
+     - 500 ps in
+     - 4 ns
+   * - ``sd_out_data``, ``sd_out_valid``
+     - ``clk``
+     - 500 ps out
+     - 4 ns
+   * - ``s_axi_*`` inputs and outputs
+     - ``aclk``
+     - 940 ps in and out
+     - 4 ns
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 471 ps (50%), ``scan_en`` held at 0
+     - 4 ns, ``scan_en`` held at 1
+
+In shift both clocks have a 10 ns period, and every budget is 40% of it. The
+delays count from the clock arrival at one register near the mean of its
+clock, named as the reference pin in each SDC:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Clock
+     - Functional
+     - Shift
+   * - ``core_clk``
+     - ``u_column_fetch.next_column[251]_reg/CLK``
+     - ``u_column_fetch.load_pending[0]_reg/CLK``
+   * - ``axi_clk``
+     - ``u_control.window_address[4]_reg/CLK``
+     - ``u_control.bresp_error_reg/CLK``
+
+Timing models
+=============
+
+The models give the block's port timing at nominal delay, referred to the
+edge at its clock pins, with the clock insertion as clock-tree-path arcs. We
+intend the SS model for setup and the FF model for hold, each in its own
+corner. They must be timed with propagated clocks at the top. With an ideal
+clock OpenSTA takes the block's insertion out of every arc.
+
+``write_timing_model`` in our OpenROAD leaves out the block's derates, and it
+gives one clock-to-output table for both the earliest and the latest arrival.
+The top's cell derates scale the clock-to-output arcs like any cell. They do
+not reach the setup and hold arcs, which are checks. We compared a few ports
+of each model with flat timing of the netlist and SPEF at the same corner,
+with ideal edges at the clock pins, zero external delays and no uncertainty.
+At nominal delays the two agree within 0.5 ps on setup, hold and the latest
+arrival at both corners, and the readback fails beyond 5 ps. Against flat
+timing with the block's derates the model is optimistic. The differences
+below are the model less flat timing, so a negative one in setup, hold or
+latest arrival and a positive one in earliest arrival are optimistic.
+
+.. list-table:: Inputs, ps from the edge at the clock pin, first-full-pass
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Port
+     - setup SS, flat
+     - model
+     - difference
+     - hold FF, flat
+     - model
+     - difference
+   * - ``client_data[0]``
+     - −157.6
+     - −174.9
+     - −17.3
+     - 164.0
+     - 153.0
+     - −11.0
+   * - ``client_valid``
+     - 110.0
+     - 80.1
+     - −29.9
+     - 157.7
+     - 146.4
+     - −11.3
+   * - ``rst_n``
+     - −72.7
+     - −94.5
+     - −21.8
+     - 128.7
+     - 111.4
+     - −17.3
+   * - ``sd_in_data[0]``
+     - −154.7
+     - −176.1
+     - −21.4
+     - 158.7
+     - 145.6
+     - −13.1
+   * - ``s_axi_wdata[0]``
+     - −170.5
+     - −191.5
+     - −21.0
+     - 159.2
+     - 146.8
+     - −12.4
+   * - ``aresetn``
+     - −120.1
+     - −142.6
+     - −22.5
+     - 153.0
+     - 139.7
+     - −13.3
+
+.. list-table:: Outputs, ps from the edge at the clock pin, first-full-pass
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Port
+     - latest SS, flat
+     - model
+     - difference
+     - earliest FF, flat
+     - model
+     - difference
+   * - ``client_ready``
+     - 452.0
+     - 430.2
+     - −21.8
+     - 243.9
+     - 263.2
+     - +19.3
+   * - ``label_data[0]``
+     - 605.6
+     - 576.5
+     - −29.1
+     - 303.4
+     - 326.0
+     - +22.6
+   * - ``sd_out_data[0]``
+     - 551.5
+     - 524.8
+     - −26.7
+     - 288.7
+     - 311.6
+     - +22.9
+   * - ``s_axi_rdata[0]``
+     - 474.7
+     - 451.8
+     - −22.9
+     - 238.3
+     - 259.6
+     - +21.3
+   * - ``s_axi_bvalid``
+     - 484.5
+     - 461.2
+     - −23.3
+     - 241.6
+     - 261.8
+     - +20.2
+
+Over every functional port the derates the models leave out are worth at
+most 29.9 ps of setup and 26.2 ps of hold at SS, and 18.3 ps and 17.2 ps at
+FF. On the compared ports, a top derate of 5% on the block's instance brings
+the latest arrival within 0.5 ps of flat timing, but leaves the earliest
+arrival at FF 6.1 to 8.3 ps late. Until the models carry the derates, the top
+must keep these margins at the block's ports, or time the block flat from its
+netlist and SPEF, which we recommend for the chip's sign-off.
 
 Resets
 ======
 
-``rst_n`` and ``aresetn`` are synchronous to their own clocks and active low.
-A core reset alone leaves a partial group on the label port, so the FEC
-encoder slice must share ``rst_n``. An AXI reset alone leaves the engine and
-its configuration running. The pass-through has no reset, and its output is
-valid one cycle after its input, in every mode but scan shift.
+``rst_n`` and ``aresetn`` are active low and synchronous to their own
+clocks. Inside the block each is registered and stretched, so a pulse of one
+cycle acts like a longer one. Their budgets are half a period.
 
-Scan
-====
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
 
-The block has 12 scan chains of at most 648 flops from ``scan_in[i]`` to
-``scan_out[i]``, with ``scan_en`` as the shift enable of every flop and the
-test enable of every clock gate. One chain passes from ``axi_clk`` flops to
-``core_clk`` flops through a lockup latch. The chains invert (the scan flops
-have only an inverted output), and the chain list of the build is written to
-``build/ess_slice/scan_chains.txt``. Both clock pins must be driven in phase
-during shift, at up to 100 MHz, and ``scan_en`` holds the macros deselected.
+   * -
+     - ``rst_n`` alone
+     - ``aresetn`` alone
+   * - clears
+     - configuration, engine, packer, FIFO, staging, lanes and output merge,
+       then primes the column path
+     - AXI slave and the lattice window registers
+   * - keeps
+     - lattice contents and the AXI registers
+     - lattice contents, configuration and a running engine
+   * - ports
+     - ``client_ready`` and ``label_valid`` low, a group in progress is cut,
+       core registers answer SLVERR
+     - AXI ready and valid outputs low
+   * - stretched by
+     - four ``clk`` cycles
+     - two ``aclk`` cycles
 
-Power
-=====
-
-The supply pins are the M9 straps of ``VDD`` and ``VSS`` across the whole
-block. Signals stay on M7 and below, so the top can run its own M8 and M9
-over the block where they line up with the block's straps. The static IR drop
-inside the block counts each lattice macro at 2.5 mW and each buffer macro at
-1.5 mW, both estimates, and is shared out against the chip's budget of 2% a
-rail.
+The FEC encoder slice must share ``rst_n``, because a core reset leaves a
+partial group on the label port. The pass-through has no reset, and its
+output is valid one cycle after its input in every mode but scan shift.
 
 Pins
 ====
 
-Framer, AXI, clock, reset and scan pins are on the west edge, the label pins
-on the east edge, ``sd_in`` on the north edge and ``sd_out`` on the south
-edge, the two soft-decision buses facing each other across the block. The
-north and south pins alternate between M5 and M7.
+The signal pins are 0.2 um deep from the block's edge. The exact shapes are
+in the abstract.
+
+.. list-table:: Pin map, first-full-pass
+   :header-rows: 1
+   :widths: 12 42 14 32
+
+   * - Edge
+     - Ports, from south to north or west to east
+     - Layer
+     - Position
+   * - west
+     - ``scan_out``, ``scan_in``, ``scan_en``, AXI read channel, AXI write
+       response and data, AXI write address, ``aresetn``, ``aclk``,
+       ``clk``, ``rst_n``, ``client_ready``, ``client_valid``,
+       ``client_data`` (175 pins)
+     - M4
+     - y = 4.140 to 66.732 um
+   * - east
+     - ``label_data``, ``label_valid`` (5 pins)
+     - M4
+     - y = 34.428 to 38.412 um
+   * - north
+     - ``sd_in_data[0]`` to ``[319]``, ``sd_in_valid`` (321 pins)
+     - M5 and M7 in turn
+     - x = 78.780 to 109.500 um
+   * - south
+     - ``sd_out_data[0]`` to ``[319]``, ``sd_out_valid`` (321 pins)
+     - M5 and M7 in turn
+     - x = 78.780 to 109.500 um
+
+Positions are pin centres. The pass-through pins alternate between M5
+(0.024 um wide) and M7 (0.032 um wide) at a nominal pitch of 0.096 um, so
+each layer repeats every 0.192 um. Bit 0 is the westernmost, and
+``sd_in_valid`` sits between bits 159 and 160 at x = 94.140 um, 0.018 um east
+of the block's centre. Every ``sd_out`` pin lies exactly below the ``sd_in``
+pin of the same bit, on the same layer, so slices placed one above the other
+at the same x join their buses by abutment without routing.
+
+Supplies and IR drop
+====================
+
+.. list-table:: Supply pins, first-full-pass
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Net
+     - Straps
+     - Position
+   * - ``VSS``
+     - 9 on M9
+     - 1.6 um wide, left edges at x = 6.36 to 179.16 um, every 21.6 um
+   * - ``VDD``
+     - 8 on M9
+     - 1.6 um wide, left edges at x = 17.16 to 168.36 um, every 21.6 um
+
+The straps run from y = 2.151 to 154.719 um. The abstract obstructs M1 to M9
+over the whole block, so the top routes nothing across it and joins the
+straps from above through V9, or places bumps on them. We have not yet built
+a top that does this.
+
+The static drop at the workload's power at TT, fed ideally over the block's
+own M9 straps, is 1.39% (9.8 mV) on ``VDD`` and 2.37% (16.6 mV) on ``VSS``.
+Both are estimates, because the SRAMs count at 2.5 mW (lattice) and 1.5 mW
+(buffer) each. The requirement is 2% of the supply on each rail. Inside a
+hierarchy that 2% covers every level from the bumps to the cells, so the chip
+must give the block a share of it and keep the rest for its own grid. At present the block alone exceeds 2% on ``VSS`` (see Open items). The
+block draws 52.65 mW in the workload at TT, of which 32.37 mW is the SRAMs'
+(an estimate).
+
+Scan
+====
+
+The block has 12 chains from ``scan_in[i]`` to ``scan_out[i]``.
+
+.. list-table:: Scan chains, first-full-pass
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Flops
+     - Note
+   * - 0 to 9
+     - 648 each
+     - ``clk`` flops only
+   * - 10
+     - 648
+     - 241 ``aclk`` flops, then the lockup latch ``scan_lockup_10_0``, then
+       407 ``clk`` flops
+   * - 11
+     - 647
+     - ``clk`` flops only
+
+The lockup latch is a ``DLLx1_ASAP7_75t_L`` clocked from the AXI tree, so it
+is transparent while ``aclk`` is low. The scan flops have only an inverted
+output, so every stage inverts. Chains of 648 stages pass a bit through
+unchanged and chain 11 inverts it. The chain order of the build is in
+``build/ess_slice/scan_chains.txt``.
+
+``scan_en`` high selects the scan input of every flop, opens every clock gate
+through its test enable and holds the SRAMs deselected, so a shift cannot
+write them. During shift both clock pins must carry the same clock of up to
+100 MHz in phase, and the scan ports have 4 ns budgets. The chains were
+flushed on the final netlist by ``make check-scan``.
+
+In OpenSTA a clock gate whose test enable is held at 1 passes no clock edge.
+With the shift SDC, OpenSTA therefore leaves the gated registers and the
+outputs behind them untimed (12,738 endpoints, ``scan_out``, ``sd_out_data``
+and ``s_axi_rdata`` among them), while the sign-off tool times them. A top timed in OpenSTA sees only the
+ungated part of the chains in shift.
+
+SRAM macros
+===========
+
+The four ``fakeram_256x128`` and two ``fakeram_256x64`` macros have a
+typical Liberty view only, which serves every corner with ±10% derates on its
+arcs (clock to output 218 ps, setup and hold 50 ps). Every figure on a path
+through them is an estimate. No port path of the block passes through a
+macro, so the port timing above does not rest on them. The IR drop and the
+power do. The kit gives no layout for them, and the chip's LVS and DRC must
+treat their cells as black boxes.
+
+Open items
+==========
+
+These items of the sign-off of first-full-pass are open and matter at the top:
+
+- Setup misses by 181.9 ps at SS on 98 endpoints inside lane 1, so the block
+  does not yet meet 1.0625 GHz at SS. No port path is involved.
+- Hold misses by 8.9 ps at FF on 98 endpoints in functional mode and 97 in
+  shift, inside the block.
+- 144 pins exceed the 320 ps slew limit at SS, on the same lane 1 nets.
+- Clock pin slew reaches 175 ps at TT (limit 60 ps) on 414 of 7,776 register
+  clock pins.
+- The core clock's register skew is 130 ps at SS and 108 ps at FF (limits 120
+  and 70 ps), and its latest arrival at FF is 290 ps (limit 280 ps). The
+  packer's word registers sit 47.9 ps from the mean at SS (limit 47.1 ps), so
+  the framer ports lose 0.8 ps of their budget.
+- The static drop on ``VSS`` is 2.37% (estimate), over the 2% of the whole
+  chip.
+- DRC finds 106 M6.W.2 and 29 V7.M7.EN.1 markers at the grid's M5-to-M8 via
+  stacks, and the router left one M4 spacing marker at ``u_index_lo``. The
+  chip's DRC will see them inside the block.
+- The timing models leave out the block's derates (see Timing models).
