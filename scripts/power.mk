@@ -1,7 +1,8 @@
-POWER_DIR   ?= build/power
-POWER_CASES := tests/cases/power
+POWER_DIR     ?= build/power
+POWER_REPORTS ?= build/power_reports
+POWER_CASES   := tests/cases/power
 
-.PHONY: check-power check-power-bad
+.PHONY: check-power check-power-bad power-reports
 
 # IDLE AND HALF-LOAD POWER RATIOS
 check-power:
@@ -23,3 +24,18 @@ check-power-bad: $(POWER_DIR)/full.vcd
 	@grep "^FAIL power_ratios: idle load at 100.0% of full load" $(POWER_DIR)/bad.log || \
 	    { echo "power_ratios failed, but not on the idle ratio"; tail -n 5 $(POWER_DIR)/bad.log; exit 1; }
 	@echo "power_ratios rejected the idle load with full-load activity"
+
+# BREAKDOWN BY GROUP
+# The breakdown reads the database copy and the activity of the last check-power run, as check-power-bad does.
+power-reports: $(POWER_DIR)/full.vcd
+	@for file in stage design.odb full.vcd half.vcd idle.vcd; do \
+	    test -s $(POWER_DIR)/$$file || { echo "FAIL power_breakdown: no $(POWER_DIR)/$$file"; exit 1; }; \
+	done
+	@mkdir -p $(POWER_REPORTS)
+	@rm -f $(POWER_REPORTS)/full.rpt $(POWER_REPORTS)/half.rpt $(POWER_REPORTS)/idle.rpt $(POWER_REPORTS)/summary.rpt
+	@POWER_DIR=$(POWER_DIR) POWER_REPORTS=$(POWER_REPORTS) POWER_STAGE=$$(cat $(POWER_DIR)/stage) VIEW_CORNER=tt \
+	    NUM_THREADS=4 openroad -no_init -no_splash -threads 4 -exit scripts/power_breakdown.tcl \
+	    > $(POWER_REPORTS)/breakdown.log 2>&1; \
+	grep -q "^power_breakdown: reports in" $(POWER_REPORTS)/breakdown.log || \
+	    { grep -E "^(FAIL|Error|\[ERROR)" $(POWER_REPORTS)/breakdown.log || tail -n 5 $(POWER_REPORTS)/breakdown.log; exit 1; }
+	@cat $(POWER_REPORTS)/summary.rpt
