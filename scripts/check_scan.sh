@@ -5,7 +5,12 @@ cd "$(dirname "$0")/.."
 build=${BUILD_DIR:-build/ess_slice}
 stage=${SCAN_STAGE:-place}
 work=${CHECK_DIR:-build/checks/scan}
-chains=${SCAN_CHAINS:-$build/scan_chains.txt}
+# The clock stage reorders the chains and lists the new order apart.
+if [[ $stage == place ]]; then
+  chains=${SCAN_CHAINS:-$build/scan_chains.txt}
+else
+  chains=${SCAN_CHAINS:-$build/scan_chains_clock.txt}
+fi
 limit=${SCAN_TIMEOUT:-1200}
 stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 load_stage place
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -16,34 +17,30 @@ foreach inst [$block getInsts] {
     }
 }
 
+# CLOCK GATES
+# The RTL instantiates the smallest gate. Each drives the top of its own tree, so the gates are doubled,
+# which took 15 ps off the mean arrival and 30 ps off the latest at SS.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+        $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+    }
+}
+
 # CLOCK TREE
+# Leaf clusters of at most 16 sinks within 30 um keep the column registers' leaf slew down, because each
+# column word's registers are spread across the band.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable
-
-# PORT BUDGETS AFTER THE TREE
-# The constraints are read again so that the port delays count from the mean arrival of the built tree.
-set ::clock_tree_built 1
-setup_timing
-set_propagated_clock [all_clocks]
-
-# AXI TREE
-# The AXI tree has about 240 registers against 7,500 on the core tree and comes out about 145 ps earlier
-# at SS. Every AXI register talks to core registers in the same cycle, so its root is delayed to the core
-# tree's mean arrival.
-set core_sinks [clock_sinks core_clk]
-delay_clock aclk [clock_sinks axi_clk] [mean_arrival $core_sinks] BUFx4_ASAP7_75t_L axi_clock_delay
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30
 
 # EARLY MACRO TAP
-# A BUFx12 at the macros' centre drives one BUFx8 at each macro's clock pin, from the clock port. Delay
-# buffers in front of it bring the macros to 60 ps ahead of the core registers' mean, which gives the SRAM
-# read that time and keeps the hold margin at the macro inputs.
+# A BUFx12 beside the clock port drives one BUFx8 at each macro's clock pin. Placed at the macros' centre,
+# it hung 100 um of wire on the port's net and made the whole core tree 36 ps later after the targets
+# below were taken.
 set macro_driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] macro_clock_driver]
 set macro_net [odb::dbNet_create $block macro_clock]
 $macro_net setSigType CLOCK
 [$macro_driver findITerm A] connect [$block findNet clk]
 [$macro_driver findITerm Y] connect $macro_net
-set x 0
-set y 0
 set index 0
 foreach iterm $macro_clock_pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -55,40 +52,88 @@ foreach iterm $macro_clock_pins {
     $iterm connect $net
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    set x [expr {$x + $pin_x}]
-    set y [expr {$y + $pin_y}]
     incr index
 }
-$macro_driver setLocation [expr {$x / $index}] [expr {$y / $index}]
+set clock_port [lindex [[$block findBTerm clk] getBPins] 0]
+set core [$block getCoreArea]
+$macro_driver setLocation [$core xMin] [[$clock_port getBBox] yMin]
 $macro_driver setPlacementStatus PLACED
+global_connect
+
+# PORT BUDGETS AFTER THE TREE
+# The constraints are read again so that the port delays count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+setup_timing
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set core_sinks [clock_sinks core_clk]
+set core_mean [mean_arrival $core_sinks]
+
+# AXI TREE
+# The AXI tree has about 240 registers against 7,500 on the core tree and comes out about 145 ps earlier
+# at SS. Every AXI register talks to core registers in the same cycle, so its root is delayed to the core
+# tree's mean arrival.
+delay_clock aclk [clock_sinks axi_clk] $core_mean BUFx4_ASAP7_75t_L axi_clock_delay
+
+# Delay buffers in front of the macro tap bring the macros to 60 ps ahead of the core registers' mean, which
+# gives the SRAM read that time and keeps the hold margin at the macro inputs.
 set macro_sinks [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
-delay_clock macro_clock_driver/A $macro_sinks [expr {[mean_arrival $core_sinks] - 60e-12}] BUFx4_ASAP7_75t_L \
+delay_clock macro_clock_driver/A $macro_sinks [expr {$core_mean - 60e-12}] BUFx4_ASAP7_75t_L \
     macro_clock_delay
 
 # PASS-THROUGH TREE
-# The 320 pass-through data registers are most of the core clock's port registers and sit on a small
-# gated tree that comes out about 60 ps before the packer, label and reset registers. Port budgets count
-# from the mean of them all, so the pass-through gate is delayed to the mean of the other port registers.
+# The 320 pass-through registers take their inputs straight from the north pins with no minimum delay. At
+# the core registers' mean they needed five hold buffers each at FF, since the port budgets count from a
+# register near that mean with the early derate. Their gate comes out about 50 ps ahead, which would put
+# the other port registers more than the 47 ps of port skew from the mean that the pass-through dominates,
+# so one BUFx12 brings it to about 25 ps ahead.
 set passthrough_gate u_passthrough.u_data_gate.u_cell
-set passthrough_sinks {}
-foreach pin $core_sinks {
-    if {[string match {sd_out_data\[*\]_reg} [get_full_name [get_cells -of_objects $pin]]]} {
-        lappend passthrough_sinks $pin
-    }
-}
-set other_port_sinks {}
-foreach pin [port_register_sinks core_clk] {
-    if {$pin ni $passthrough_sinks} {
-        lappend other_port_sinks $pin
-    }
-}
-delay_clock $passthrough_gate/CLK $passthrough_sinks [mean_arrival $other_port_sinks] BUFx4_ASAP7_75t_L \
+set passthrough_sinks [gated_sinks [$block findInst $passthrough_gate]]
+delay_clock $passthrough_gate/CLK $passthrough_sinks [expr {$core_mean - 25e-12}] BUFx12_ASAP7_75t_L \
     passthrough_clock_delay
+
+# EARLY GATED TREES
+# A gate with few registers, such as the packer's word gate, comes out of the tree builder up to 40 ps
+# ahead of the core registers' mean. Each gated tree more than 20 ps ahead is delayed to 10 ps ahead.
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [$gate getName] eq $passthrough_gate} continue
+    set sinks [gated_sinks $gate]
+    if {[llength $sinks] == 0 || [lindex $sinks 0] ni $core_sinks} continue
+    if {[mean_arrival $sinks] < $core_mean - 20e-12} {
+        delay_clock [$gate getName]/CLK $sinks [expr {$core_mean - 10e-12}] BUFx4_ASAP7_75t_L \
+            [string map {. _ \\ {} [ {} ] {}} [$gate getName]]_delay
+    }
+}
+
+# EARLY REGISTERS
+# The tree builder leaves a few registers on the trunk far ahead of the rest. Each one more than 25 ps
+# ahead of the earliest twentieth of the core registers is delayed to it.
+estimate_parasitics -placement
+sta::worst_slack -max
+set arrivals {}
+foreach pin $core_sinks {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    lappend arrivals [list $pin [$path arrival]]
+}
+set arrivals [lsort -real -index 1 $arrivals]
+set early_limit [lindex $arrivals [expr {[llength $arrivals] / 20}] 1]
+set index 0
+foreach entry $arrivals {
+    lassign $entry pin arrival
+    if {$arrival > $early_limit - 25e-12} break
+    set iterm [sta::sta_to_db_pin $pin]
+    delay_clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [list $pin] $early_limit BUFx4_ASAP7_75t_L \
+        early_clock_delay_$index
+    incr index
+}
+
+# SCAN ORDER
+reorder_scan_chains
 detailed_placement
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
 detailed_placement

@@ -99,20 +99,25 @@ place_at [find_macro $lattice_master *u_lattice_3*] $x3 $lattice_y R0
 
 # Index macros stacked on the west edge, pins east. The south part is tried first,
 # and the stack moves up beside u_lattice_0 when the south part is shorter than the stack.
+# The two macros stand two halos apart, because the upper macro's lowest read pin routed
+# on M4 against the lower macro's pin edge when they abutted.
 set index [[ord::get_db] findMaster $index_master]
 set index_width [microns [$index getWidth]]
 set index_height [microns [$index getHeight]]
+set index_gap [expr {2.0 * $macro_halo}]
+set stack_height [expr {2.0 * $index_height + $index_gap}]
 set south_height [expr {$lattice_y - $macro_halo - $core_bottom}]
-if {$south_height >= 2.0 * $index_height + 2.0 * $macro_halo} {
-    set index_y [expr {$core_bottom + ($south_height - 2.0 * $index_height) / 2.0}]
+if {$south_height >= $stack_height + 2.0 * $macro_halo} {
+    set index_y [expr {$core_bottom + ($south_height - $stack_height) / 2.0}]
 } else {
-    set index_y [expr {$core_top - 2.0 * $index_height}]
+    set index_y [expr {$core_top - $stack_height}]
 }
 place_at [find_macro $index_master *u_index_lo*] $core_left $index_y MY
-place_at [find_macro $index_master *u_index_hi*] $core_left [expr {$index_y + $index_height}] MY
+place_at [find_macro $index_master *u_index_hi*] $core_left [expr {$index_y + $index_height + $index_gap}] MY
+set beside_lattice [expr {$index_y + $stack_height > $lattice_y - $macro_halo}]
 
 set index_channel [expr {$x0 - $core_left - $index_width}]
-if {$index_y >= $lattice_y - $macro_halo && $index_channel < $min_index_channel} {
+if {$beside_lattice && $index_channel < $min_index_channel} {
     error "index macros leave [format %.2f $index_channel] um to u_lattice_0, less than $min_index_channel"
 }
 
@@ -122,7 +127,7 @@ set macro_bottom [expr {$lattice_y - $channel_mouth}]
 set channels [list \
     [list [expr {$x0 + $lattice_width}] $x1] \
     [list [expr {$x2 + $lattice_width}] $x3]]
-if {$index_y >= $lattice_y - $macro_halo} {
+if {$beside_lattice} {
     lappend channels [list [expr {$core_left + $index_width}] $x0]
 }
 foreach channel $channels {

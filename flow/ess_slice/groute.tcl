@@ -11,7 +11,7 @@ global_route -congestion_iterations 100 -congestion_report_file [report_file gro
 
 # REPAIR WITH ROUTED PARASITICS
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file groute_congestion_design.rpt]
@@ -22,6 +22,16 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file groute_congestion_timing.rpt]
+
+# SETUP AFTER HOLD
+# Hold buffers and the reroute around them cost some setup paths their margin, so setup and slew are
+# repaired once more on the new routes.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file groute_congestion_final.rpt]
 check_placement -verbose
 save_stage groute
 

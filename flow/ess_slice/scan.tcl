@@ -419,3 +419,161 @@ proc stitch_scan_chains {{chains 12} {max_length 1000} {reset_ports {rst_n arese
     puts "scan: $count flops in $chains chains of $base to [expr {$base + ($extra > 0)}],\
         [llength $axi_flops] on axi_clk, $lockups lockup latches, $moved tails moved off a first stage"
 }
+
+# REORDER AFTER THE TREE
+# Each chain keeps its flops, but its core_clk part is walked by leaf clock net, from the latest net to the
+# earliest, so that a shift step seldom captures later than it launches and needs no hold buffer. Within
+# a leaf net the walk takes the nearest flop. Arrivals are the placement estimate at the slowest corner.
+# The chains are read from the placement's list, and the new order goes to a list of its own.
+proc reorder_scan_chains {{reset_ports {rst_n aresetn}}} {
+    set block [ord::get_db_block]
+    set chains {}
+    set chain ""
+    set file [open $::build_dir/scan_chains.txt]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^chain (\d+)} $line -> chain]} {
+            dict set chains $chain {}
+        } elseif {[regexp {^(flop|lockup) (\S+) (\S+)$} $line -> kind name domain]} {
+            dict lappend chains $chain [list $kind [$block findInst $name] $domain]
+        }
+    }
+    close $file
+
+    sta::worst_slack -max
+    set first_stages [reset_first_stages $reset_ports]
+    set report [open $::build_dir/scan_chains_clock.txt w]
+    puts $report "# scan chains of $::design from flow/$::design/scan.tcl, scan_in to scan_out, reordered after the clock tree"
+    set hops 0
+    dict for {chain members} $chains {
+        # leading axi_clk flops and lockup latch stay
+        set lead {}
+        set core {}
+        foreach member $members {
+            lassign $member kind inst domain
+            if {$kind eq "flop" && $domain eq "core_clk"} {
+                lappend core $inst
+            } else {
+                lappend lead $member
+            }
+        }
+
+        # The chain's core part starts at the lockup latch or at the scan input, through its port buffer if any.
+        if {[llength $lead] > 0} {
+            set head_net [[[lindex $lead end 1] findITerm Q] getNet]
+        } else {
+            set head_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+            foreach iterm [$head_net getITerms] {
+                if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                    set head_net [[[$iterm getInst] findITerm Y] getNet]
+                }
+            }
+        }
+
+        # The scan output is the port itself or its output buffer on the last flop's net.
+        set scan_out [$block findBTerm "scan_out\[$chain\]"]
+        set out_net [$scan_out getNet]
+        set driver [net_driver $out_net]
+        if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            set out_load [[$driver getInst] findITerm A]
+        } else {
+            set out_load $scan_out
+        }
+
+        # leaf nets from latest to earliest
+        set groups {}
+        foreach inst $core {
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set ranked {}
+        dict for {net flops} $groups {
+            set total 0.0
+            foreach inst $flops {
+                set pin [sta::find_pin [$inst getName]/CLK]
+                set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+                set total [expr {$total + [$path arrival]}]
+            }
+            lappend ranked [list $net [expr {$total / [llength $flops]}]]
+        }
+        set order {}
+        set x 0
+        set y 0
+        foreach group [lsort -real -decreasing -index 1 $ranked] {
+            set left [dict get $groups [lindex $group 0]]
+            while {[llength $left] > 0} {
+                set best 0
+                set best_distance ""
+                set index 0
+                foreach inst $left {
+                    lassign [$inst getLocation] fx fy
+                    set d [expr {abs($fx - $x) + abs($fy - $y)}]
+                    if {$best_distance eq "" || $d < $best_distance} {
+                        set best_distance $d
+                        set best $index
+                    }
+                    incr index
+                }
+                set inst [lindex $left $best]
+                lappend order $inst
+                lassign [$inst getLocation] x y
+                set left [lreplace $left $best $best]
+            }
+            incr hops
+        }
+
+        # The tail must not be a synchroniser's first stage.
+        set tail [expr {[llength $order] - 1}]
+        while {$tail >= 0 && [dict exists $first_stages [[lindex $order $tail] getName]]} {
+            incr tail -1
+        }
+        if {$tail != [llength $order] - 1} {
+            set keeper [lindex $order $tail]
+            set order [concat [lreplace $order $tail $tail] [list $keeper]]
+        }
+
+        # reconnect
+        foreach inst $core {
+            [$inst findITerm SI] disconnect
+        }
+        $out_load disconnect
+        set net $head_net
+        foreach inst $order {
+            [$inst findITerm SI] connect $net
+            set net [[$inst findITerm QN] getNet]
+        }
+        $out_load connect $net
+
+        set lines {}
+        set lockups 0
+        foreach member $lead {
+            lassign $member kind inst domain
+            lappend lines "$kind [$inst getName] $domain"
+            if {$kind eq "lockup"} {
+                incr lockups
+            }
+        }
+        foreach inst $order {
+            lappend lines "flop [$inst getName] core_clk"
+        }
+        set length [expr {[llength $lines] - $lockups}]
+        puts $report "chain $chain scan_in\[$chain\] scan_out\[$chain\] flops $length lockups $lockups inversions $length"
+        puts $report [join $lines \n]
+    }
+    close $report
+
+    # Buffers that served only the old order drive nothing now.
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} continue
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+            set again 1
+        }
+    }
+    puts "scan: chains reordered by leaf clock net, $hops leaf groups, $removed unloaded buffers removed"
+}

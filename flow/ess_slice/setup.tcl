@@ -42,7 +42,10 @@ if {[info exists ::env(VIEW_CORNER)]} {
 }
 
 # RVT is loaded for the port drivers only, so repair stays on LVT and SLVT. Scan flops may be resized.
+# The hold buffers (HB) are the only xp cells let through, because one of them takes the place of two to
+# five BUFx2 on a hold path.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_ASAP7_75t_R}
+set dont_use_exceptions {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}
 
 # FLOORPLAN
 set utilization 0.46                 ;# (cells + macros) / core, scan flops counted

@@ -21,6 +21,7 @@ proc read_libraries {} {
 # budget would make the clock gates' test enables the worst paths of the block.
 proc setup_timing {} {
     set_dont_use $::dont_use_cells
+    unset_dont_use $::dont_use_exceptions
     read_sdc $::func_sdc
     unset_case_analysis [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]
@@ -82,6 +83,28 @@ proc clock_sinks {clock} {
     return $sinks
 }
 
+# Clock pins of the registers under one clock gate, through the buffers of its tree.
+proc gated_sinks {gate} {
+    set sinks {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![[$inst getMaster] isBlock]} {
+                lappend sinks [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $sinks
+}
+
 # Clock pins of the registers of one clock that capture from input ports or launch to output ports.
 proc port_register_sinks {clock} {
     set cells {}
@@ -132,7 +155,7 @@ proc insert_clock_buffer {target master name} {
 }
 
 # Adds buffers in front of a clock net or pin while its sinks' mean arrival is short of the target by more
-# than half a buffer. Arrivals are in seconds, with the placement estimate of the wires.
+# than half a buffer, taken as 20 ps until the first one is measured. Arrivals are in seconds, with the placement estimate of the wires.
 proc add_clock_buffer {target master name} {
     insert_clock_buffer $target $master $name
     global_connect
@@ -143,7 +166,7 @@ proc delay_clock {target sinks arrival_target master prefix} {
     estimate_parasitics -placement
     set arrival [mean_arrival $sinks]
     set count 0
-    set step 0.0
+    set step 20e-12
     while {$arrival_target - $arrival > $step / 2} {
         add_clock_buffer $target $master ${prefix}_$count
         incr count
