@@ -33,27 +33,40 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30
 
 # EARLY MACRO TAP
-# A BUFx12 beside the clock port drives one BUFx8 at each macro's clock pin. Placed at the macros' centre,
-# it hung 100 um of wire on the port's net and made the whole core tree 36 ps later after the targets
-# below were taken.
-set macro_driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] macro_clock_driver]
+# A BUFx12 beside the clock port drives a BUFx12 at the centre of the macros' clock pins, which drives one
+# BUFx8 at each pin. Placed at the macros' centre alone, the first buffer hung 100 um of wire on the port's
+# net and made the whole core tree 36 ps later after the targets below were taken. Driven from the port
+# without the centre buffer, the east macros came 50 ps after the west ones.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set macro_driver [odb::dbInst_create $block $buffer_master macro_clock_driver]
+set macro_hub [odb::dbInst_create $block $buffer_master macro_clock_hub]
 set macro_net [odb::dbNet_create $block macro_clock]
+set hub_net [odb::dbNet_create $block macro_clock_hub_net]
 $macro_net setSigType CLOCK
+$hub_net setSigType CLOCK
 [$macro_driver findITerm A] connect [$block findNet clk]
 [$macro_driver findITerm Y] connect $macro_net
+[$macro_hub findITerm A] connect $macro_net
+[$macro_hub findITerm Y] connect $hub_net
+set x 0
+set y 0
 set index 0
 foreach iterm $macro_clock_pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] macro_clock_buffer_$index]
     set net [odb::dbNet_create $block macro_clock_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $macro_net
+    [$buffer findITerm A] connect $hub_net
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
     incr index
 }
+$macro_hub setLocation [expr {$x / $index}] [expr {$y / $index}]
+$macro_hub setPlacementStatus PLACED
 set clock_port [lindex [[$block findBTerm clk] getBPins] 0]
 set core [$block getCoreArea]
 $macro_driver setLocation [$core xMin] [[$clock_port getBBox] yMin]
@@ -75,10 +88,11 @@ set core_mean [mean_arrival $core_sinks]
 # tree's mean arrival.
 delay_clock aclk [clock_sinks axi_clk] $core_mean BUFx4_ASAP7_75t_L axi_clock_delay
 
-# Delay buffers in front of the macro tap bring the macros to 60 ps ahead of the core registers' mean, which
-# gives the SRAM read that time and keeps the hold margin at the macro inputs.
+# Delay buffers in front of the macro tap bring the macros to 70 ps ahead of the core registers' mean at SS,
+# which gives the SRAM read that time and keeps the hold margin at the macro inputs. The wire's share of
+# the tap is larger at FF, where 60 ps at SS left the east macros 13 ps ahead against 20.
 set macro_sinks [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
-delay_clock macro_clock_driver/A $macro_sinks [expr {$core_mean - 60e-12}] BUFx4_ASAP7_75t_L \
+delay_clock macro_clock_driver/A $macro_sinks [expr {$core_mean - 70e-12}] BUFx4_ASAP7_75t_L \
     macro_clock_delay
 
 # PASS-THROUGH TREE
