@@ -509,26 +509,48 @@ The clock tree balances ``core_clk`` and ``axi_clk`` together, so crossings
 see the same skew as paths inside a domain. Integrated clock gates sit high in
 the tree to keep idle clock power low. Flops and clock buffers are LVT.
 
-The SRAM clock pins are fed from an earlier tap of the tree, about 60 ps
-ahead of the flops that drive the macros at SS (an estimate). The read side
-gains this time, and the flop-to-macro side loses it. The macro inputs need
-55 ps of hold after derating, and the advance shrinks to about 35 ps at FF,
-so hold repair still adds some delay cells on those inputs, checked at FF.
+The SRAM clock pins are fed from an earlier tap of the tree, 70 ps ahead of
+the mean core register at SS (an estimate). The read side gains this time,
+and the flop-to-macro side loses it. The macro inputs need 55 ps of hold after
+derating, and the wire's share of the tap makes the advance shrink to 25 to
+40 ps at FF, so hold repair still adds some delay cells on those inputs.
 
-The flow builds the tree in three steps:
+The flow builds the tree in these steps:
 
+- The clock gates, which the RTL instantiates as ``ICGx1``, are doubled to
+  ``ICGx2``, since each drives the top of its own tree.
 - The macros' clock pins are taken off the clock before the tree is built.
-  Afterwards one BUFx12 at their centre drives them from the clock port,
-  with BUFx4 delay cells in front of it until the macros are 60 ps ahead of
-  the mean core register at SS.
+  Afterwards a BUFx12 beside the clock port drives a BUFx12 at the centre of
+  the macros, which drives one BUFx8 at each macro. BUFx4 delay cells in
+  front of the first bring the macros to 70 ps ahead. The first buffer
+  stands at the port, because 100 um of wire on the port's net slows the
+  whole core tree.
+- The tree builder makes leaf clusters of at most 16 sinks within 30 um. The
+  registers of a column word are spread over the band, and larger clusters
+  gave them up to 178 ps of leaf slew at SS.
 - The AXI tree, about 240 registers against 7,500, comes out about 145 ps
   before the core tree. Delay cells at the ``aclk`` port bring its mean to the
   core tree's mean, since every AXI register exchanges data with core
   registers in the same cycle.
-- The pass-through data registers are most of the core clock's port
-  registers, and their small gated tree comes out about 60 ps before the
-  other port registers. Delay cells in front of their clock gate bring them
-  to the mean of the other port registers, from which the port budgets count.
+- The pass-through registers take their inputs from the north pins with no
+  minimum delay, and the port budgets count from a register near the core
+  mean. Their gated tree is set about 25 ps ahead of the core mean with one
+  BUFx12 in front of its gate. At the mean they needed five hold buffers
+  each at FF. Further ahead, the other port registers would be more than the
+  47 ps of port skew from the port registers' mean, which the 320
+  pass-through registers dominate.
+- Every other gated tree more than 20 ps ahead of the core mean, and every
+  register more than 25 ps ahead of the earliest twentieth, gets delay cells
+  in front of its gate or clock pin.
+- The scan chains are then reordered. Each chain keeps its flops but walks
+  them by leaf clock net from the latest to the earliest, nearest flop first
+  within a net, so a shift step seldom captures later than it launches. On
+  the trial placement this took the endpoints that need hold repair at the
+  tree from 2,130 to 718.
+
+Hold repair uses the HB4 delay cell, which replaces two to five BUFx2 on a
+path. With the steps above the tree stage adds about 1,350 hold buffers, where
+the first full pass added 5,864.
 
 The limits that ``make check-clock`` holds the tree to are:
 
@@ -557,14 +579,59 @@ Power
 Grid
 ----
 
-The grid uses M1 and M2 followpins, M5 and M6 straps that also reach the
-macros' supply pins, and an M8 and M9 mesh. The block's supply pins are the
-M9 straps. Signals route up to M7.
+The static IR drop must stay within 2% of the supply on each rail (14 mV at
+0.7 V). The block is flat and has no lower level to share this budget with.
+For the analysis each lattice macro counts 2.5 mW and each buffer macro
+1.5 mW, 13 mW in all. Both figures are estimates. The block's supply pins are
+the M9 straps, and the drop is counted from them.
 
-The static IR drop must stay within 2% of the supply on each rail. The block
-is flat and has no lower level to share this budget with. For the analysis
-each lattice macro counts 2.5 mW and each buffer macro 1.5 mW, 13 mW in all.
-Both figures are estimates.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 16 22 36
+
+   * - layer
+     - width
+     - pitch of a pair
+     - connection down
+     - signal tracks taken
+   * - M9
+     - 1.6 um
+     - 10.8 um
+     - to M8, cuts at 0.114 um
+     - none, no signals above M7
+   * - M8
+     - 1.6 um
+     - 10.8 um
+     - to M7 straps
+     - none
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - to M6, cuts at 0.078 um
+     - 20 of 169 tracks (12%)
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - to M5
+     - 12 of 84 tracks (14%)
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - to M2 and to the macros' M4 pins
+     - 8 of 112 tracks (7%)
+   * - M1, M2
+     - 0.018 um
+     - row rails
+     - M1 to M2
+     - the cell rails
+
+M6 and M7 may be at most 0.544 um wide, so the mesh reaches M6 through M7
+straps. A via stack from M5 straight to M8 left 1.6 um landing pads on M6 and
+M7, which broke their width and enclosure rules in the first full pass. M8 and
+M9 carry no signals, so they are as dense as the drop needs. At 21.6 um they
+left VSS at 2.37% over the macro gap in the first full pass, and at 10.8 um
+every point of the core is within 5.4 um of a strap of each net on both
+layers. The cut pitches keep the V6 and V8 arrays at the deck's spacing.
 
 Load definitions and targets
 ----------------------------

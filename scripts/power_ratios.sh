@@ -82,8 +82,9 @@ EOF
 [[ -s $POWER_DIR/ess_slice.v ]] || fail "netlist from $stage.odb is empty"
 
 # The platform has RVT models only, and the L and SL cells behave as the RVT cells of the same name.
-# The clock gate keeps its L name for the model in tb/cell_models.sv, because the platform's model is a UDP.
-sed -E 's/\b([A-Za-z0-9]+)_ASAP7_75t_S?L\b/\1_ASAP7_75t_R/g; s/\bICGx1_ASAP7_75t_R\b/ICGx1_ASAP7_75t_L/g' \
+# Every clock gate takes the model in tb/cell_models.sv, because the platform's model is a UDP. The flow
+# doubles the gates, and the activity is read by instance, so the drive does not matter here.
+sed -E 's/\b([A-Za-z0-9]+)_ASAP7_75t_S?L\b/\1_ASAP7_75t_R/g; s/\bICGx[0-9a-zA-Z]+_ASAP7_75t_R\b/ICGx1_ASAP7_75t_L/g' \
   "$POWER_DIR/ess_slice.v" > "$POWER_DIR/ess_slice_sim.v"
 
 # Verilator rejects a wire with the name of an instance, as the delay buffers of the clock tree have. The wire is
