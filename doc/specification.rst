@@ -46,8 +46,8 @@ Units
    * - ``ess_index_buffer``
      - index FIFO in the two 256x64 macros, staging register and fill
    * - ``ess_column_fetch``
-     - group and step sequencer, priming, lattice reads, next and current
-       column registers, per-lane broadcast gates
+     - group and step sequencer, priming, lattice reads, two column banks,
+       per-lane broadcast selects
    * - ``ess_lane``
      - one lane, four interleaved blocks, four-stage loop
    * - ``ess_output_merge``
@@ -236,19 +236,27 @@ Column fetch
 Schedule
 --------
 
-Macro m supplies quarter m of the next-column register, one 128-bit word a
-cycle. All four macros read the same address 4n+q in a cycle, which loads
-beat q of every quarter. Each quarter of the register is placed beside its
-macro, and only the 1,890 used bits are stored (3,780 flops for next and
-current together).
+We store columns in two banks of 1,890 flops. Bank 0 (``even_column``) holds
+the even columns and bank 1 (``odd_column``) the odd ones. Macro m supplies
+quarter m of both banks, one 128-bit word a cycle. All four macros read the
+same address 4n+q in a cycle, which loads beat q of every quarter, and bit 2
+of the address (the parity of n) picks the bank. Each quarter of both banks
+is placed beside its macro, and only the 1,890 used bits are stored (3,780
+flops for the two banks).
 
-A word addressed in cycle k is captured in the next-column register at edge
-k+2. Edge 4n is the start of step n. In group cycles:
+A word addressed in cycle k is captured in its bank at edge k+2. Edge 4n is
+the start of step n. In group cycles:
 
 - Word q of column n is addressed in cycle 4n − 6 + q.
-- It lands in the next-column register at edge 4n − 4 + q.
-- The current-column register copies the next one at edge 4n, so it holds
-  column n during cycles 4n to 4n+3.
+- It lands in bank n mod 2 at edge 4n − 4 + q.
+- The lanes read bank n mod 2 from edge 4n, so they see column n during
+  cycles 4n to 4n+3.
+- Word 0 of column n+2 overwrites the bank at edge 4n+4. The last S0 of step
+  n samples the bank at that same edge, so it still gets column n.
+
+The lanes therefore see every column in the same cycles as with the former
+next and current registers, and no column is copied. Each bank is clocked in
+every other step only.
 
 Column 63 is read in cycles 246 to 249. Column 0 of the following group is
 read in cycles 250 to 253 (steps 62 and 63), and column 1 in cycles 254, 255
@@ -259,25 +267,65 @@ Priming
 -------
 
 When no group follows, the fetch completes the reads of column 1 and stops
-primed, with column 0 in the current register and column 1 in the next. A
-start from idle skips the copy at edge 0, because the current register
-already holds column 0, and the fetch resumes in group cycle 2 with column 2,
-word 0.
+primed, with column 0 in bank 0 and column 1 in bank 1. A start from idle
+reads bank 0 from edge 0, and the fetch resumes in group cycle 2 with column
+2, word 0. A group that follows back to back finds the banks in the same
+state. Column 0 of the new group lands in bank 0 at edges 252 to 255, after
+bank 0 has served step 62, and column 1 lands in bank 1 at edges 0 to 3 of
+the new group, after bank 1 has served step 63. A group has 64 columns, so
+column n is in bank n mod 2 in every group.
+
+The first two columns of a group from idle go as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Group cycle
+     - Lanes read
+     - Banks written
+   * - −1
+     - nothing (start decision)
+     - none
+   * - 0 to 3
+     - bank 0, column 0
+     - none
+   * - 4 to 7
+     - bank 1, column 1
+     - bank 0, column 2, words 0 to 3 at edges 4 to 7
+   * - 8 to 11
+     - bank 0, column 2
+     - bank 1, column 3, at edges 8 to 11
+
+In back-to-back operation cycles 252 to 255 read bank 1 (column 63) while
+bank 0 takes column 0 of the new group, and cycles 0 to 3 of the new group
+read bank 0 while bank 1 takes column 1.
 
 Priming reads columns 0 and 1 from the macros in the same order and stops.
 It runs after every core reset and after every lattice write. A group cannot
 start until priming has ended. A lattice access that arrives during priming
 waits until priming ends. A read-back then takes the macro port for one cycle
-and does not touch the column registers.
+and does not touch the column banks. A lattice write starts a new priming,
+which writes column 0 into bank 0 and column 1 into bank 1 again.
 
 Broadcast
 ---------
 
-The current column drives each lane through its own row of AND gates,
-enabled by a per-lane flop (``bcast_enable``) that is set for the group whose
-step is in S0. These gates are the broadcast repeaters. They sit at the
-source, so the wires of a disabled lane stay still. They are on the broadcast
-path but not on the loop, because the loop enters the selection through ρ.
+Each lane reads the banks through its own row of select gates, one AO22 per
+lane and bit, which ANDs bank 0 with the lane's even enable and bank 1 with its odd
+enable. The enables are flops, one pair per lane and bank word (30 a lane),
+because a single flop would drive 1,890 gates.
+
+- At group start the pair of every enabled lane is set to bank 0.
+- At every later step boundary (edge 4n) the two flops of a pair swap, so the
+  lane follows the parity of the step.
+- At the end of the group both clear, unless a group follows, which sets
+  bank 0 again.
+
+A disabled lane holds both enables clear, so its wires stay still. The select
+gates are the broadcast repeaters and sit at the source. They are on the
+broadcast path but not on the loop, because the loop enters the selection
+through ρ.
 
 Index FIFO and staging
 ======================
@@ -480,8 +528,8 @@ Regions are sized from their cell area at no more than 60% local density.
 - A gap of at least 32 um between the pairs carries the pass-through bus from
   its north pins. Its 321 pins would need 31 um at two M5 tracks each, so they
   alternate between M5 and M7 at a scripted pitch.
-- The next- and current-column registers form one band across the full width
-  under the macro row, quarter m under macro m. About 1,750 um² of register
+- The two column banks form one band across the full width under the macro
+  row, quarter m of each bank under macro m. About 1,750 um² of register
   at 60% needs about 16 um of height across 184 um.
 - The lanes are strips either side of a pass-through channel in the south
   part, lane 0 west and lane 1 east. Each lane reads the whole column band, so
@@ -658,14 +706,15 @@ ratios.
      - out of reset with clocks running, no group and no client input
      - at most 15% of full
 
-At idle the lanes, column registers and packer are gated and the macros are
+At idle the lanes, column banks and packer are gated and the macros are
 deselected. At half load the column path still runs every step, so the
-broadcast gates and clock gates of the disabled lane must hold it still.
+broadcast enables and clock gates of the disabled lane must hold it still.
 
 Every register bank sits behind an ``ess_clock_gate``, and at least 92% of
-flops must be gated. The next-column register has one gate per 128-bit word
-it stores, 15 in all, and the current register is gated on its copy. The pass-through
-data register is gated by ``sd_in_valid``.
+flops must be gated. Each column bank has one gate per 128-bit word it
+stores, 15 a bank and 30 in all. The gate of a word is enabled by the capture
+flop of its beat and parity, so it opens once in eight cycles while groups
+run. The pass-through data register is gated by ``sd_in_valid``.
 
 SLVT is at most 35% of cells. S1 and S2 of the lanes may use SLVT within that
 cap.
@@ -700,7 +749,7 @@ port registers, and the minimum delays are zero.
    * - AXI input on ``axi_clk``
      - 1,882.35 − 940 − 30
      - 912 ps
-   * - SRAM output to next-column register, less OCV and setup
+   * - SRAM output to column bank, less OCV and setup
      - 941 − 240 (218 ps + 10%) − 30
      - 671 ps (estimate)
    * - flop to SRAM input
@@ -730,9 +779,9 @@ specification. None breaks a requirement, and each is kept on purpose.
 - The internal core reset is stretched by four core cycles after ``rst_n``
   rises. An AXI access to core state in that time answers SLVERR, and
   ``RESET_STATUS`` shows the stretch.
-- The plan gives the next-column register 16 gates, one per quarter and beat.
-  It has 15, because the 1,890 bits fill 14 words and 98 bits of a 15th, and
-  the 16th word of a column is never stored.
+- The plan gives the column register 16 gates, one per quarter and beat.
+  Each bank has 15, because the 1,890 bits fill 14 words and 98 bits of a
+  15th, and the 16th word of a column is never stored.
 
 RTL freeze
 ==========
@@ -742,6 +791,28 @@ That pass called for no RTL change: its setup, hold, slew, clock, drop and DRC m
 flow and the grid. The outline is fixed with it at 188.244 x 156.870 um (core 183.924 x 152.550
 um), which the sign-off configuration holds as a goal on the die area.
 
-Any later RTL change needs a reason from a report, a review or a failing test. One such reason is
-open now: the half-load power ratio (70.6% against 68%), which rests on the column path running
-for either lane.
+Any later RTL change needs a reason from a report, a review or a failing test.
+
+Two column banks
+----------------
+
+The power breakdown (run record power-breakdown) put the half-load ratio at 69.5% of full against
+the limit of 68% at TT, with the pass-through left out of both loads. The column path ran for
+either lane and cost 5.2 mW at both loads, about as much as a lane. Its largest parts were the
+30 gated trees of the next and current registers (2.10 mW) and the two registers themselves
+(1.80 mW), both clocked and both changing in every step.
+
+We therefore replaced the next and current registers by two banks in ``ess_column_fetch``. Column
+n is written into bank n mod 2 on the old fetch schedule, and the lanes read bank n mod 2 through
+the select gates, whose enables swap at the edge where the current register used to load. The
+copy, its hold buffers and half of the column clocking go away. The breakdown estimates a saving
+of about 1.7 mW (1.5 to 1.9) at both loads and a half-load ratio of about 66% (65.7% to 66.5%).
+This is an estimate from the breakdown and not from a rebuilt netlist. The ports, their timing,
+the lanes and the pass-through are unchanged, and the labels are the same in every cycle.
+
+Synthesis of the change gives 7,809 flops against 7,775 (30 more enable flops and four more
+capture flops) and 45,841 cells against 42,303, with 12,680 um² of cell area against 12,181 um².
+The cells grow because the select gates stay at the source as 3,780 AO22 cells, where synthesis
+used to merge the AND gates into the first selection cells of the lanes. Each macro output now
+drives eight register inputs instead of four, so the SRAM read window of 671 ps (an estimate) must
+be checked again on the next layout.

@@ -51,11 +51,6 @@ what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot", "s_axi_wstrb", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every access moves a whole 32-bit register, so protection, strobes and the byte offset are not used"
 
-# OUTLINE, FIXED AT RTL FREEZE
-[[goal]]
-figure = "die_area_um2"
-max = 29530.0
-
 # POWER
 [power]
 mode = "func"
