@@ -9,10 +9,8 @@ file mkdir $reports_dir
 # owns the port. The staging head registers carry the lane's load port names.
 set unit_patterns {
     {^u_passthrough\.|^sd_(?:in|out)_}                              pass-through
-    {^u_column_fetch\.next_column\[}                                {next column}
-    {^u_column_fetch\.g_column_word\[\d+\]\.u_next_gate\.}          {next column}
-    {^u_column_fetch\.current_column\[}                             {current column}
-    {^u_column_fetch\.g_column_word\[\d+\]\.u_current_gate\.}       {current column}
+    {^u_column_fetch\.(?:even|odd)_column\[}                        {column banks}
+    {^u_column_fetch\.g_column_word\[\d+\]\.u_(?:even|odd)_gate\.}  {column banks}
     {^u_column_fetch\.g_broadcast_enable\[(\d+)\]\.}                {broadcast gates, lane %s}
     {^g_lane\[\d+\]\.u_lane\.load_}                                 staging
     {^g_lane\[(\d+)\]\.}                                            {lane %s}
@@ -142,7 +140,7 @@ proc trunk_group {tree sinks} {
     if {[llength $lanes] == 1 && [llength [lsearch -all -not -regexp $sinks {lane \d+}]] == 0} {
         return "clock trunk, [lindex $lanes 0] only"
     }
-    if {[llength [lsearch -all -not -regexp $sinks {^(next|current) column$}]] == 0} {
+    if {[llength [lsearch -all -not -regexp $sinks {^column banks$}]] == 0} {
         return "clock trunk, column registers only"
     }
     return "clock trunk, core_clk shared"
@@ -274,7 +272,7 @@ proc logic_group {name} {
 }
 
 # BROADCAST
-# The current-column registers drive each lane through repeaters to the first cells of its selection, which
+# The column bank registers drive each lane through repeaters to the first cells of its selection, which
 # synthesis merged with the broadcast enable gates. Those first cells are the lane's broadcast gates, and so are
 # the enable registers and their repeaters.
 proc mark_broadcast {nets group} {
@@ -300,7 +298,7 @@ proc mark_broadcast {nets group} {
 foreach name [array names kind] {
     if {$kind($name) ne "register"} continue
     set unit [unit_of $name]
-    if {$unit eq "current column"} {
+    if {$unit eq "column banks"} {
         mark_broadcast [output_nets $name] ""
     } elseif {[string match "broadcast gates, *" $unit]} {
         mark_broadcast [output_nets $name] $unit
@@ -351,7 +349,7 @@ proc hold_group {name} {
 
 # GROUPS
 # Switching power belongs to the net that is switched. A gate's output net is the root of its tree, and the
-# outputs of the current-column registers are the broadcast nets.
+# outputs of the column bank registers are the broadcast nets.
 proc gate_tree_group {gate} {
     return "gated trees, [unit_of $gate]"
 }
@@ -379,7 +377,7 @@ foreach name [array names kind] {
         set group($name) $broadcast($name)
     } elseif {$kind($name) eq "register"} {
         set group($name) [unit_of $name]
-        if {$group($name) eq "current column"} {
+        if {$group($name) eq "column banks"} {
             set switching_group($name) "broadcast nets"
         }
     } else {
@@ -449,7 +447,7 @@ foreach load {full half idle} {
 # REPORTS
 # Group order
 set group_order {
-    {^clock trunk} {^macro clock tap} {^clock gates} {^gated trees} {^next column$} {^current column$}
+    {^clock trunk} {^macro clock tap} {^clock gates} {^gated trees} {^column banks$}
     {^broadcast nets$} {^broadcast gates} {^column sequencer$} {^lane \d+$} {^staging$} {^index FIFO$} {^packer$}
     {^control$} {^output merge$} {^scan$} {^shared logic} {^hold buffers} {^unattributed} {^fill}
 }
