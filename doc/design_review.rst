@@ -240,3 +240,58 @@ Observations adopted
      - Realistic cell areas give 5,700 to 6,300 um² and a core near
        184 × 154 um, replaced by the first synthesis.
      - trial-placement run record
+
+Two column banks
+================
+
+The change of the column store to two banks (specification, RTL freeze) was reviewed with only the
+specification and the change at hand, before its first layout. The reviewer worked the fetch
+schedule, priming, starts from idle and back to back, a lattice write, flush, lane enables, core
+reset and scan shift through it, and found that every lane reads column n in its S0 cycles in
+each case. The findings concern the budgets and the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The change named too few places of the specification, and several
+       paragraphs (units, schedule, band, SRAM window, gating, the 15-gate
+       limitation) would have become false.
+     - medium
+     - All of them rewritten for the banks.
+     - this specification
+   * - B2
+     - The S0 broadcast path gains a cell level (a select gate in place of
+       an AND), and the band carries 3,780 bank-to-gate nets in place of
+       1,890, where the crossing is the congestion point.
+     - medium
+     - The select and enable flops are kept as one pair per lane and word
+       beside the gates, so the enable path is as before. The S0 path and the
+       band's congestion are judged on the next layout.
+     - closure run record (timing at SS, congestion map)
+   * - B3
+     - The power estimate counts only the banks' outputs, not the second
+       bank's D pins on the macro outputs, which see every read.
+     - low
+     - The ratio is measured on the next layout.
+     - ``make check-power`` in the closure run
+   * - B4
+     - The saving range did not follow from its parts, and two rows of the
+       breakdown overlap.
+     - low
+     - Restated as 1.6 to 1.7 mW and 66.0% to 66.4%.
+     - this specification, RTL freeze
+   * - B5
+     - "A select that changes at edge 4n" leaves the bank at a start from
+       idle open. A select that toggles like the old copy would read bank 1
+       in step 0.
+     - low
+     - The enable pair is set to the even bank at every group start,
+       whatever came before.
+     - ``start_gap``, ``corners``, ``workload``

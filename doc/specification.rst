@@ -806,8 +806,11 @@ We therefore replaced the next and current registers by two banks in ``ess_colum
 n is written into bank n mod 2 on the old fetch schedule, and the lanes read bank n mod 2 through
 the select gates, whose enables swap at the edge where the current register used to load. The
 copy, its hold buffers and half of the column clocking go away. The breakdown estimates a saving
-of about 1.7 mW (1.5 to 1.9) at both loads and a half-load ratio of about 66% (65.7% to 66.5%).
-This is an estimate from the breakdown and not from a rebuilt netlist. The ports, their timing,
+of 1.6 to 1.7 mW at both loads (the halved trees 1.05 mW, the registers 0.82 mW and the copy's
+hold buffers 0.11 mW, less 0.25 to 0.4 mW for the select gates) and a half-load ratio of 66.0% to
+66.4%. This is an estimate from the breakdown and not from a rebuilt netlist. It leaves out the
+D pins of the second bank, which now sit on the macro outputs and see every read. The design
+review of the change is in *ess_slice design review*. The ports, their timing,
 the lanes and the pass-through are unchanged, and the labels are the same in every cycle.
 
 Synthesis of the change gives 7,809 flops against 7,775 (30 more enable flops and four more
