@@ -35,6 +35,9 @@ set die_height [expr {$die_top - $die_bottom}]
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set ratio [expr {$die_width / $die_height}]
 verdict aspect [expr {abs($ratio / $aspect - 1.0) <= 0.01}] [format "die %.3f x %.3f um, %.4f" $die_width $die_height $ratio]
+lassign $frozen_die frozen_width frozen_height
+verdict outline [expr {[near $die_width $frozen_width 0.001] && [near $die_height $frozen_height 0.001]}] \
+    [format "die %.3f x %.3f um against %.3f x %.3f um fixed at RTL freeze" $die_width $die_height $frozen_width $frozen_height]
 
 # UTILIZATION AT THE FLOORPLAN
 # The floorplan database is read on its own, and every DFFHQN counts at the area of its SDFH.
@@ -47,8 +50,10 @@ foreach inst [[[$floorplan_db getChip] getBlock] getInsts] {
     set placed_area [expr {$placed_area + [scan_area $floorplan_db $master]}]
 }
 set floorplan_utilization [expr {100.0 * $placed_area / $core_area}]
-verdict utilization [expr {abs($floorplan_utilization - 100.0 * $utilization) <= 1.0}] \
-    [format "%.2f %% at the floorplan" $floorplan_utilization]
+# The outline was set at 46% at RTL freeze. An RTL change after the freeze may move the starting utilization by
+# up to two points before the outline has to be reopened.
+verdict utilization [expr {abs($floorplan_utilization - 100.0 * $utilization) <= 2.0}] \
+    [format "%.2f %% at the floorplan, %.0f %% at RTL freeze" $floorplan_utilization [expr {100.0 * $utilization}]]
 
 # MACROS
 proc macro_named {pattern master_name} {

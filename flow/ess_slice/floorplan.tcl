@@ -30,24 +30,11 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die height H solves (aspect H - 2 margin) (H - 2 margin) = core area, and the core is then
-# rounded to whole rows and sites.
-set core_target [expr {($cell_area + $scan_allowance + $macro_area) / $utilization}]
-set a $aspect
-set b [expr {-2.0 * $core_margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $core_margin * $core_margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-foreach lib [[ord::get_db] getLibs] {
-    set site_master [$lib findSite $site]
-    if {$site_master ne "NULL"} break
-}
-set row_height [microns [$site_master getHeight]]
-set site_width [microns [$site_master getWidth]]
-set core_height [expr {round(($die_height - 2.0 * $core_margin) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2.0 * $core_margin}]
-set core_width [expr {round(($aspect * $die_height - 2.0 * $core_margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $core_margin}]
+# The outline was derived at RTL freeze from 46% utilization at an aspect of 1.2 (see the specification) and
+# is fixed since, so later RTL changes raise the utilization instead.
+lassign $frozen_die die_width die_height
+set core_width [expr {$die_width - 2.0 * $core_margin}]
+set core_height [expr {$die_height - 2.0 * $core_margin}]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

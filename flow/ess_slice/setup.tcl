@@ -48,7 +48,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_ASAP7_75t_R}
 set dont_use_exceptions {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}
 
 # FLOORPLAN
-set utilization 0.46                 ;# (cells + macros) / core, scan flops counted
+set utilization 0.46                 ;# (cells + macros) / core at RTL freeze, scan flops counted
+set frozen_die {188.244 156.870}     ;# outline fixed at RTL freeze, um
 set aspect 1.2                       ;# die width / height
 set core_margin 2.16                 ;# eight rows
 set site asap7sc7p5t
