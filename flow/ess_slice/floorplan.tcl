@@ -125,6 +125,20 @@ foreach channel $channels {
     $blockage setSoft
 }
 
+# The gap between the pairs and the strip east of u_lattice_3 are kept free as well. With the two-bank
+# netlist the placer stretched lane 1 through them (-631 ps at placement), and with both free it keeps both
+# lanes in the south part, with less wire and a lower peak of routing demand.
+set free_areas [list \
+    [list [expr {$x1 + $lattice_width + $macro_halo}] [expr {$x2 - $macro_halo}]] \
+    [list [expr {$x3 + $lattice_width + $macro_halo}] $core_right]]
+foreach area $free_areas {
+    lassign $area left right
+    set blockage [odb::dbBlockage_create $block \
+        [expr {round($left * $dbu)}] [expr {round($lattice_y * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($core_top * $dbu)}]]
+    $blockage setSoft
+}
+
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo

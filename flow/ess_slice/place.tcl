@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] scan.tcl]
 load_stage floorplan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The placer's result depends on its thread count, so placement runs on four threads, as the trials that
+# chose its settings did.
+set_thread_count 4
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 stitch_scan_chains
