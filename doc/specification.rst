@@ -531,12 +531,16 @@ Regions are sized from their cell area at no more than 60% local density.
 - The two column banks form one band across the full width under the macro
   row, quarter m of each bank under macro m. About 1,750 um² of register
   at 60% needs about 16 um of height across 184 um.
-- The lanes are strips either side of a pass-through channel in the south
-  part, lane 0 west and lane 1 east. Each lane reads the whole column band, so
-  the broadcast crosses the pass-through channel inside the band. The crossing
-  is estimated at about 85% of the tracks there.
-- The pass-through flops sit in the channel at mid-height, in the gap between
-  the macro pairs, with the ``sd_out`` pins centred on the south edge.
+- The plan puts the lanes as strips either side of a pass-through channel in
+  the south part, lane 0 west and lane 1 east. The netlist is flat, so the
+  placer is not told which cell belongs to which lane, and as built both
+  lanes sit west of the channel with the column banks east of it. Each lane
+  reads the whole column band, so the broadcast crosses the channel once.
+- The gap between the macro pairs and the strip east of ``u_lattice_3`` are
+  kept free of global placement, like the pin channels. Left open, they drew
+  lane 1 of the two-bank netlist into the macro row, 100 um from its own
+  column path. The pass-through flops therefore sit in the channel near the
+  ``sd_out`` pins, which are centred on the south edge.
 - The two buffer macros stack against the west edge (MY, pins east), with the
   packer beside their pin edge and the staging register between them and the
   lanes. If the south part is short of room, they move to the north-west
@@ -544,6 +548,10 @@ Regions are sized from their cell area at no more than 60% local density.
 - Client, AXI, clock, reset and scan pins (175) are on the west edge clear of
   the macros, with the control logic behind them. The output merge sits near
   the east edge with the five label pins.
+
+The standard cells thus fill the south part, 184 × 68 um, at about 50%.
+Before the tree, a global route of that placement peaks at 83% of the tracks
+in a 5.4 um bin (run record placement-keep-outs).
 
 Scripts find macros and pins by query and derive positions from the outline.
 Soft blockages keep logic out of the channel mouths. We judge each change at
