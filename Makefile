@@ -152,11 +152,14 @@ include scripts/views.mk
 # SIGN-OFF
 # The whole run of the sign-off command, then the project's own checks on the final design. Every part
 # runs even when one fails, and the target fails if any did.
-OWN_CHECKS := check-floorplan check-xprop check-vt check-gating check-scan check-power check-clock
+OWN_CHECKS := check-floorplan check-xprop check-vt check-gating check-scan check-power check-clock power-reports
+
+# A release run passes SIGNOFF_ARGS=--record, which writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 
 signoff: views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) SCAN_STAGE=final || status=1; \
 	exit $$status
 
