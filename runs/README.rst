@@ -64,6 +64,42 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - 0 (global); 1 router marker
      - 135 markers (2 rules)
      - 55,037 cells, 7,096 um² cells, 7,022 um² macros
+   * - `power-breakdown <power-breakdown.rst>`_
+     - 0b48fc9
+     - power analysis of first-full-pass
+     - as first-full-pass
+     - 
+     - 
+     - 
+     - 
+     - half load 69.5% of full with the pass-through left out
+   * - `closure-clock-tree <closure-clock-tree.rst>`_
+     - 6bfc9e3, 0d41e1c
+     - clock tree, trials
+     - +0.5 ps (tree stage)
+     - 0
+     - +5.0 ps
+     - not routed
+     - not run
+     - 1,341 hold buffers at the tree (5,864 in first-full-pass)
+   * - `seeded-placement <seeded-placement.rst>`_
+     - 6bfc9e3
+     - global placement, stopped
+     - +11.0 ps (no seeds)
+     - 
+     - not timed
+     - placer overflow stuck at 0.35 and 0.58
+     - not run
+     - seeds dropped
+   * - `placement-keep-outs <placement-keep-outs.rst>`_
+     - 46f8c12, 3444216
+     - placement and global route without repair
+     - −29.5 ps (−630.9 ps before)
+     - −33.7 ps
+     - not timed
+     - peak bin 83%
+     - not run
+     - two-bank netlist, 45,835 cells at placement
 
 ``signoff.csv`` holds the main figures of the first full pass, written by
 ``signoff run signoff/ess_slice.toml --record``; the check ``record`` holds later runs within 2% of
