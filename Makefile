@@ -133,7 +133,7 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.stamp
 	$(OPENROAD) flow/$(DESIGN)/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -n 20 $(BUILD)/logs/eco.log; exit 1; }
 	@grep -E "^eco:|Number of violations" $(BUILD)/logs/eco.log | tail -n 2
 
-FINISH_FROM ?= eco
+FINISH_FROM ?= route
 export FINISH_FROM
 
 finish: $(BUILD)/final.gds

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# The final database starts from the ECO stage, or from the routed one when FINISH_FROM names it.
-load_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "eco"}] 1
+# The final database starts from the routed one, or from the ECO stage when FINISH_FROM names it.
+load_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "route"}] 1
 
 # NET NAMES
 # A net that shares an instance's name is renamed, because Verilog and
