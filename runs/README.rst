@@ -100,7 +100,16 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - peak bin 83%
      - not run
      - two-bank netlist, 45,835 cells at placement
+   * - `release-1.0 <release-1.0.rst>`_
+     - 3444216, f0d1661
+     - GDS, views, whole sign-off run
+     - −93.8 ps
+     - −3,695 ps
+     - −0.3 ps
+     - 0 (global); 0 router markers
+     - 0 in the judged rules
+     - 50,039 cells, 7,015 um² cells, 7,022 um² macros
 
-``signoff.csv`` holds the main figures of the first full pass, written by
+``signoff.csv`` holds the main figures of release-1.0, written by
 ``signoff run signoff/ess_slice.toml --record``; the check ``record`` holds later runs within 2% of
 it.
