@@ -274,13 +274,13 @@ each case. The findings concern the budgets and the text.
      - The select and enable flops are kept as one pair per lane and word
        beside the gates, so the enable path is as before. The S0 path and the
        band's congestion are judged on the next layout.
-     - closure run record (timing at SS, congestion map)
+     - release-1.0 run record (timing at SS, congestion map)
    * - B3
      - The power estimate counts only the banks' outputs, not the second
        bank's D pins on the macro outputs, which see every read.
      - low
      - The ratio is measured on the next layout.
-     - ``make check-power`` in the closure run
+     - ``make check-power`` in release-1.0 (63.3% at half load)
    * - B4
      - The saving range did not follow from its parts, and two rows of the
        breakdown overlap.

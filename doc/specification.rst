@@ -485,8 +485,10 @@ from, with scan flops in, at 46%, because the column broadcast is
 wire-bound. The six macros take 4 × 16.72 × 84.0 + 2 × 16.72 × 42.0 =
 7,022 um². With the estimate of 5,700 to 6,300 um² of cells the core area is
 27,700 to 29,000 um², which is 182 × 152 to 186 × 155 um. We start from
-184 × 154 um. The first synthesis replaces the cell estimate, and the outline
-is fixed at RTL freeze.
+184 × 154 um. The first synthesis replaced the cell estimate, and the outline
+was fixed at RTL freeze at 188.244 × 156.870 um (45.94% on the frozen netlist).
+The flow now takes that outline as given, so the two column banks raised the
+starting utilization to 47.73% (release-1.0).
 
 .. list-table:: Size estimate before synthesis
    :header-rows: 1
@@ -565,11 +567,13 @@ The clock tree balances ``core_clk`` and ``axi_clk`` together, so crossings
 see the same skew as paths inside a domain. Integrated clock gates sit high in
 the tree to keep idle clock power low. Flops and clock buffers are LVT.
 
-The SRAM clock pins are fed from an earlier tap of the tree, 70 ps ahead of
-the mean core register at SS (an estimate). The read side gains this time,
-and the flop-to-macro side loses it. The macro inputs need 55 ps of hold after
-derating, and the wire's share of the tap makes the advance shrink to 25 to
-40 ps at FF, so hold repair still adds some delay cells on those inputs.
+The SRAM clock pins are fed from an earlier tap of the tree, set 70 ps ahead of
+the mean core register at SS on the placement estimate (an estimate, since
+the macros have typical views only). The read side gains this time, and the
+flop-to-macro side loses it. The macro inputs need 55 ps of hold after
+derating, and the wire's share of the tap makes the advance shrink at FF, so
+hold repair still adds some delay cells on those inputs. In release-1.0 the
+routed advance is 91.5 to 108.9 ps at SS and 49.7 to 65.3 ps at FF.
 
 The flow builds the tree in these steps:
 
@@ -605,8 +609,8 @@ The flow builds the tree in these steps:
   tree from 2,130 to 718.
 
 Hold repair uses the HB4 delay cell, which replaces two to five BUFx2 on a
-path. With the steps above the tree stage adds about 1,350 hold buffers, where
-the first full pass added 5,864.
+path. With the steps above, release-1.0 needed 273 hold buffers at the tree
+and 140 at global route, where the first full pass added 5,864 and 2,644.
 
 The limits that ``make check-clock`` holds the tree to are:
 
@@ -687,7 +691,9 @@ M7, which broke their width and enclosure rules in the first full pass. M8 and
 M9 carry no signals, so they are as dense as the drop needs. At 21.6 um they
 left VSS at 2.37% over the macro gap in the first full pass, and at 10.8 um
 every point of the core is within 5.4 um of a strap of each net on both
-layers. The cut pitches keep the V6 and V8 arrays at the deck's spacing.
+layers. The cut pitches keep the V6 and V8 arrays at the deck's spacing. In
+release-1.0 the worst static drop is 0.95% (6.6 mV), and the judged DRC rules
+find no marker.
 
 Load definitions and targets
 ----------------------------
@@ -761,14 +767,14 @@ port registers, and the minimum delays are zero.
      - 941 − 240 (218 ps + 10%) − 30
      - 671 ps (estimate)
    * - flop to SRAM input
-     - 941 − 60 (early tap) − 78 − 55 (setup) − 30
-     - 718 ps (estimate)
+     - 941 − 70 (early tap) − 78 − 55 (setup) − 30
+     - 708 ps (estimate)
    * - each lane stage, logic only
      - 941 − 78 (clock to output) − 30, less setup and OCV
      - about 770 ps
 
 The 671 ps SRAM read window is counted without the early clock tap, which
-adds about 60 ps to it. ``client_ready`` has no budget in the requirements,
+adds about 70 ps to it. ``client_ready`` has no budget in the requirements,
 and we give it the framer's 420 ps.
 
 Known limitations
@@ -827,3 +833,7 @@ The cells grow because the select gates stay at the source as 3,780 AO22 cells, 
 used to merge the AND gates into the first selection cells of the lanes. Each macro output now
 drives eight register inputs instead of four, so the SRAM read window of 671 ps (an estimate) must
 be checked again on the next layout.
+
+The first layout with the banks (release-1.0) measures the half-load ratio at 63.3% and the idle
+ratio at 9.9%, and the column path at 2.7 mW at both loads, against 5.2 mW before (run record
+release-1.0). Its worst setup paths are in the lanes' level-select decode, not on the macro read.
