@@ -3,14 +3,14 @@ ess_slice integration notes
 ============================
 
 The slice is a flat ASAP7 block of 188.244 × 156.870 um with six SRAM macros,
-its own power grid up to M9 and 7,775 scan flops on 12 chains. Slices are
+its own power grid up to M9 and 7,809 scan flops on 12 chains. Slices are
 stacked north to south, and each one passes the soft-decision bus of its
 northern neighbour through one register stage to its southern neighbour. We
 hand it over as a hard macro. Its ports and registers are specified in
 *ess_slice interface*.
 
 Every figure in these notes comes from the final database of the run
-first-full-pass (see *Runs*), either from that run's sign-off or from the
+release-1.0 (see *Runs*), either from that run's sign-off or from the
 readback of its views by ``make check-views``. Figures that rest on the SRAMs'
 typical-only views are marked as estimates.
 
@@ -40,11 +40,11 @@ and the Makefile rebuilds them.
        obstructions over the whole outline on M1 to M9
    * - ``ess_slice.v``
      - netlist
-     - 55,043 cells, without taps, fill and decaps, which have no Liberty
+     - 50,045 cells, without taps, fill and decaps, which have no Liberty
        view
    * - ``ess_slice_pg.v``
      - netlist with supplies
-     - 150,391 instances with taps, fill and decaps, and every supply pin on
+     - 138,767 instances with taps, fill and decaps, and every supply pin on
        ``VDD`` or ``VSS``, for LVS
    * - ``ess_slice.spef``
      - parasitics
@@ -76,7 +76,7 @@ model, the SS model cut off halfway, and the flow's own functional SDC, which
 sources the sign-off tool's procedures). It passes only when the readback
 fails on all three.
 
-.. list-table:: Readback of the views of first-full-pass
+.. list-table:: Readback of the views of release-1.0
    :header-rows: 1
    :widths: 30 70
 
@@ -85,15 +85,15 @@ fails on all three.
    * - abstract
      - 188.244 × 156.870 um, 824 pins, all matching the netlist's ports
    * - netlist with supplies
-     - 150,391 instances, no supply pin off ``VDD`` or ``VSS``
+     - 138,767 instances, no supply pin off ``VDD`` or ``VSS``
    * - GDS
-     - one top cell, 142 cells, 822 signal labels matching the abstract's pins
+     - one top cell, 144 cells, 822 signal labels matching the abstract's pins
    * - netlist and SPEF
-     - 55,043 cells, 55,444 nets, every driver with a load annotated
+     - 50,045 cells, 50,737 nets, every driver with a load annotated
    * - functional SDC at SS
-     - worst setup −181.9 ps, no unconstrained endpoint
+     - worst setup slack −93.8 ps, no unconstrained endpoint
    * - shift SDC at FF
-     - worst hold −8.9 ps, 12,738 endpoints untimed in OpenSTA (see Scan)
+     - worst hold slack 11.2 ps, 10,848 endpoints untimed in OpenSTA (see Scan)
    * - timing models
      - 425 setup and 425 hold arcs, 378 clock-to-output arcs at each corner
 
@@ -131,31 +131,31 @@ clocked about one insertion delay after the edge at the block's ``clk`` pin.
      - ``clk``
      - shift, held idle in functional mode
 
-.. list-table:: Clock insertion, first-full-pass
+.. list-table:: Clock insertion, release-1.0
    :header-rows: 1
    :widths: 52 24 24
 
    * - Figure
      - SS
      - FF
-   * - mean register arrival, ``clk`` (sign-off)
-     - 367 ps
-     - 223 ps
-   * - mean register arrival, ``aclk`` (sign-off)
-     - 346 ps
-     - 210 ps
+   * - mean port-register arrival, ``clk`` (sign-off)
+     - 310 ps
+     - 184 ps
+   * - mean port-register arrival, ``aclk`` (sign-off)
+     - 322 ps
+     - 189 ps
    * - ``clk`` insertion in the model, rising, earliest to latest
-     - 226 to 380 ps
-     - 149 to 261 ps
+     - 164 to 316 ps
+     - 108 to 206 ps
    * - ``aclk`` insertion in the model, rising, earliest to latest
-     - 303 to 358 ps
-     - 180 to 223 ps
+     - 289 to 325 ps
+     - 169 to 193 ps
    * - ``clk`` pin capacitance
-     - 26.5 fF
-     - 27.0 fF
+     - 18.2 fF
+     - 18.9 fF
    * - ``aclk`` pin capacitance
-     - 2.7 fF
-     - 2.8 fF
+     - 2.1 fF
+     - 2.2 fF
 
 The earliest ``clk`` arrival is at the SRAMs, which are clocked from an early
 tap of the tree (see *ess_slice specification*, Clocking).
@@ -226,11 +226,11 @@ clock, named as the reference pin in each SDC:
      - Functional
      - Shift
    * - ``core_clk``
-     - ``u_column_fetch.next_column[251]_reg/CLK``
-     - ``u_column_fetch.load_pending[0]_reg/CLK``
+     - ``g_lane[1].u_lane.dec_index[89]_reg/CLK``
+     - ``index_write_reg/CLK``
    * - ``axi_clk``
-     - ``u_control.window_address[4]_reg/CLK``
-     - ``u_control.bresp_error_reg/CLK``
+     - ``s_axi_rdata[4]_reg/CLK``
+     - ``u_control.waiting_reg/CLK``
 
 Timing models
 =============
@@ -253,7 +253,7 @@ timing with the block's derates the model is optimistic. The differences
 below are the model less flat timing, so a negative one in setup, hold or
 latest arrival and a positive one in earliest arrival are optimistic.
 
-.. list-table:: Inputs, ps from the edge at the clock pin, first-full-pass
+.. list-table:: Inputs, ps from the edge at the clock pin, release-1.0
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -265,49 +265,49 @@ latest arrival and a positive one in earliest arrival are optimistic.
      - model
      - difference
    * - ``client_data[0]``
-     - −157.6
-     - −174.9
-     - −17.3
-     - 164.0
-     - 153.0
+     - −96.1
+     - −114.9
+     - −18.8
+     - 123.5
+     - 112.5
      - −11.0
    * - ``client_valid``
-     - 110.0
-     - 80.1
-     - −29.9
-     - 157.7
-     - 146.4
-     - −11.3
+     - 121.5
+     - 92.6
+     - −28.9
+     - 93.1
+     - 80.4
+     - −12.7
    * - ``rst_n``
-     - −72.7
-     - −94.5
-     - −21.8
-     - 128.7
-     - 111.4
-     - −17.3
+     - 32.9
+     - 9.4
+     - −23.5
+     - 83.0
+     - 70.8
+     - −12.2
    * - ``sd_in_data[0]``
-     - −154.7
-     - −176.1
-     - −21.4
-     - 158.7
-     - 145.6
-     - −13.1
+     - −106.5
+     - −125.0
+     - −18.5
+     - 119.1
+     - 107.1
+     - −12.0
    * - ``s_axi_wdata[0]``
-     - −170.5
-     - −191.5
-     - −21.0
-     - 159.2
-     - 146.8
-     - −12.4
+     - −121.0
+     - −143.2
+     - −22.2
+     - 134.7
+     - 122.0
+     - −12.7
    * - ``aresetn``
-     - −120.1
-     - −142.6
-     - −22.5
-     - 153.0
-     - 139.7
-     - −13.3
+     - −101.9
+     - −123.7
+     - −21.8
+     - 129.9
+     - 118.3
+     - −11.6
 
-.. list-table:: Outputs, ps from the edge at the clock pin, first-full-pass
+.. list-table:: Outputs, ps from the edge at the clock pin, release-1.0
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -319,48 +319,50 @@ latest arrival and a positive one in earliest arrival are optimistic.
      - model
      - difference
    * - ``client_ready``
-     - 452.0
-     - 430.2
-     - −21.8
-     - 243.9
-     - 263.2
-     - +19.3
+     - 547.1
+     - 520.8
+     - −26.3
+     - 267.9
+     - 290.1
+     - +22.2
    * - ``label_data[0]``
-     - 605.6
-     - 576.5
-     - −29.1
-     - 303.4
-     - 326.0
-     - +22.6
+     - 585.8
+     - 557.6
+     - −28.2
+     - 291.8
+     - 314.0
+     - +22.2
    * - ``sd_out_data[0]``
-     - 551.5
-     - 524.8
-     - −26.7
-     - 288.7
-     - 311.6
-     - +22.9
+     - 464.9
+     - 442.2
+     - −22.7
+     - 236.2
+     - 256.5
+     - +20.3
    * - ``s_axi_rdata[0]``
-     - 474.7
-     - 451.8
-     - −22.9
-     - 238.3
-     - 259.6
-     - +21.3
+     - 529.3
+     - 503.8
+     - −25.5
+     - 260.0
+     - 281.6
+     - +21.6
    * - ``s_axi_bvalid``
-     - 484.5
-     - 461.2
-     - −23.3
-     - 241.6
-     - 261.8
-     - +20.2
+     - 517.3
+     - 492.4
+     - −24.9
+     - 252.0
+     - 273.0
+     - +21.0
 
 Over every functional port the derates the models leave out are worth at
-most 29.9 ps of setup and 26.2 ps of hold at SS, and 18.3 ps and 17.2 ps at
-FF. On the compared ports, a top derate of 5% on the block's instance brings
-the latest arrival within 0.5 ps of flat timing, but leaves the earliest
-arrival at FF 6.1 to 8.3 ps late. Until the models carry the derates, the top
-must keep these margins at the block's ports, or time the block flat from its
-netlist and SPEF, which we recommend for the chip's sign-off.
+most 28.9 ps of setup and 22.0 ps of hold at the inputs, and 30.5 ps of the
+latest and 29.5 ps of the earliest arrival at the outputs at SS. At FF they
+are worth 17.0, 13.1, 16.9 and 16.4 ps. On the compared ports, a top derate
+of 5% on the block's instance brings the latest arrival within 0.6 ps of flat
+timing, but leaves the earliest arrival at FF 6.5 to 7.7 ps late. Until the
+models carry the derates, the top must keep these margins at the block's
+ports, or time the block flat from its netlist and SPEF, which we recommend
+for the chip's sign-off.
 
 Resets
 ======
@@ -401,7 +403,7 @@ Pins
 The signal pins are 0.2 um deep from the block's edge. The exact shapes are
 in the abstract.
 
-.. list-table:: Pin map, first-full-pass
+.. list-table:: Pin map, release-1.0
    :header-rows: 1
    :widths: 12 42 14 32
 
@@ -415,7 +417,7 @@ in the abstract.
        ``clk``, ``rst_n``, ``client_ready``, ``client_valid``,
        ``client_data`` (175 pins)
      - M4
-     - y = 4.140 to 66.732 um
+     - y = 4.140 to 62.700 um
    * - east
      - ``label_data``, ``label_valid`` (5 pins)
      - M4
@@ -435,12 +437,13 @@ each layer repeats every 0.192 um. Bit 0 is the westernmost, and
 ``sd_in_valid`` sits between bits 159 and 160 at x = 94.140 um, 0.018 um east
 of the block's centre. Every ``sd_out`` pin lies exactly below the ``sd_in``
 pin of the same bit, on the same layer, so slices placed one above the other
-at the same x join their buses by abutment without routing.
+at the same x join their buses by abutment without routing. The pass-through
+registers are placed near the south pins.
 
 Supplies and IR drop
 ====================
 
-.. list-table:: Supply pins, first-full-pass
+.. list-table:: Supply pins, release-1.0
    :header-rows: 1
    :widths: 12 20 68
 
@@ -448,24 +451,25 @@ Supplies and IR drop
      - Straps
      - Position
    * - ``VSS``
-     - 9 on M9
-     - 1.6 um wide, left edges at x = 6.36 to 179.16 um, every 21.6 um
+     - 17 on M9
+     - 1.6 um wide, left edges at x = 5.36 to 178.16 um, every 10.8 um
    * - ``VDD``
-     - 8 on M9
-     - 1.6 um wide, left edges at x = 17.16 to 168.36 um, every 21.6 um
+     - 17 on M9
+     - 1.6 um wide, left edges at x = 10.76 to 183.56 um, every 10.8 um
 
-The straps run from y = 2.151 to 154.719 um. The abstract obstructs M1 to M9
-over the whole block, so the top routes nothing across it and joins the
-straps from above through V9, or places bumps on them. We have not yet built
-a top that does this.
+The straps run from y = 2.151 to 154.719 um. Under them the grid has straps
+on M7, and its M8 straps repeat every 10.8 um like those on M9. The abstract
+obstructs M1 to M9 over the whole block, so the top routes nothing across it
+and joins the straps from above through V9, or places bumps on them. We
+have not yet built a top that does this.
 
 The static drop at the workload's power at TT, fed ideally over the block's
-own M9 straps, is 1.39% (9.8 mV) on ``VDD`` and 2.37% (16.6 mV) on ``VSS``.
+own M9 straps, is 0.89% (6.2 mV) on ``VDD`` and 0.95% (6.6 mV) on ``VSS``.
 Both are estimates, because the SRAMs count at 2.5 mW (lattice) and 1.5 mW
 (buffer) each. The requirement is 2% of the supply on each rail. Inside a
 hierarchy that 2% covers every level from the bumps to the cells, so the chip
-must give the block a share of it and keep the rest for its own grid. At present the block alone exceeds 2% on ``VSS`` (see Open items). The
-block draws 52.65 mW in the workload at TT, of which 32.37 mW is the SRAMs'
+must give the block a share of it and keep the rest for its own grid. The
+block draws 50.84 mW in the workload at TT, of which 32.43 mW is the SRAMs'
 (an estimate).
 
 Scan
@@ -473,29 +477,30 @@ Scan
 
 The block has 12 chains from ``scan_in[i]`` to ``scan_out[i]``.
 
-.. list-table:: Scan chains, first-full-pass
+.. list-table:: Scan chains, release-1.0
    :header-rows: 1
    :widths: 20 20 60
 
    * - Chains
      - Flops
      - Note
-   * - 0 to 9
-     - 648 each
+   * - 0 to 8
+     - 651 each
      - ``clk`` flops only
-   * - 10
-     - 648
-     - 241 ``aclk`` flops, then the lockup latch ``scan_lockup_10_0``, then
-       407 ``clk`` flops
+   * - 9 and 10
+     - 650 each
+     - ``clk`` flops only
    * - 11
-     - 647
-     - ``clk`` flops only
+     - 650
+     - 241 ``aclk`` flops, then the lockup latch ``scan_lockup_11_0``, then
+       409 ``clk`` flops
 
 The lockup latch is a ``DLLx1_ASAP7_75t_L`` clocked from the AXI tree, so it
 is transparent while ``aclk`` is low. The scan flops have only an inverted
-output, so every stage inverts. Chains of 648 stages pass a bit through
-unchanged and chain 11 inverts it. The chain order of the build is in
-``build/ess_slice/scan_chains.txt``.
+output, so every stage inverts. Chains 0 to 8 invert a bit, and chains 9 to
+11 pass it through unchanged. The clock stage reorders the chains by leaf
+clock net, and the final order is in
+``build/ess_slice/scan_chains_clock.txt``.
 
 ``scan_en`` high selects the scan input of every flop, opens every clock gate
 through its test enable and holds the SRAMs deselected, so a shift cannot
@@ -505,9 +510,9 @@ flushed on the final netlist by ``make check-scan``.
 
 In OpenSTA a clock gate whose test enable is held at 1 passes no clock edge.
 With the shift SDC, OpenSTA therefore leaves the gated registers and the
-outputs behind them untimed (12,738 endpoints, ``scan_out``, ``sd_out_data``
-and ``s_axi_rdata`` among them), while the sign-off tool times them. A top timed in OpenSTA sees only the
-ungated part of the chains in shift.
+outputs behind them untimed (10,848 endpoints, ``scan_out``, ``sd_out_data``
+and ``s_axi_rdata`` among them), while the sign-off tool times them. A top
+timed in OpenSTA sees only the ungated part of the chains in shift.
 
 SRAM macros
 ===========
@@ -523,22 +528,26 @@ treat their cells as black boxes.
 Open items
 ==========
 
-These items of the sign-off of first-full-pass are open and matter at the top:
+These items of the sign-off of release-1.0 are open and matter at the top:
 
-- Setup misses by 181.9 ps at SS on 98 endpoints inside lane 1, so the block
-  does not yet meet 1.0625 GHz at SS. No port path is involved.
-- Hold misses by 8.9 ps at FF on 98 endpoints in functional mode and 97 in
-  shift, inside the block.
-- 144 pins exceed the 320 ps slew limit at SS, on the same lane 1 nets.
-- Clock pin slew reaches 175 ps at TT (limit 60 ps) on 414 of 7,776 register
-  clock pins.
-- The core clock's register skew is 130 ps at SS and 108 ps at FF (limits 120
-  and 70 ps), and its latest arrival at FF is 290 ps (limit 280 ps). The
-  packer's word registers sit 47.9 ps from the mean at SS (limit 47.1 ps), so
-  the framer ports lose 0.8 ps of their budget.
-- The static drop on ``VSS`` is 2.37% (estimate), over the 2% of the whole
-  chip.
-- DRC finds 106 M6.W.2 and 29 V7.M7.EN.1 markers at the grid's M5-to-M8 via
-  stacks, and the router left one M4 spacing marker at ``u_index_lo``. The
-  chip's DRC will see them inside the block.
+- Setup misses by 93.8 ps at SS on 99 endpoints in the level-select decode
+  of the lanes (``state_level`` to ``sel_count``), so the block does not yet
+  meet 1.0625 GHz at SS. No port path is involved.
+- Hold misses by 0.3 ps at FF on one endpoint inside the block, in
+  functional mode and in shift.
+- Three pins exceed the 320 ps slew limit at SS (worst 333.7 ps at
+  ``g_lane[1].u_lane.state_index[36]_reg/SI``).
+- ``scan_out[2]`` and ``scan_out[8]`` have no port buffer. Each is driven
+  straight by the last flop of its chain, whose output also feeds logic
+  inside the block, so the top's load on these pins reaches a functional
+  path. The flow has been fixed but not yet run through layout.
+- Three of the 392 core clock port registers sit too far from their mean at
+  SS (limit 47.1 ps), the worst being ``lattice_macro_address[27]_reg`` at
+  66.6 ps early, and one does at TT (49.9 ps). They end scan chains, because
+  the reordered chains end on their earliest leaf net.
+- The same registers put the core clock's register skew at FF at 77.5 ps
+  (limit 70 ps).
+- The ECO stage, which resizes the cells of the setup miss and repairs hold
+  and slew, is not finished and was not used. The final database is the
+  routed one.
 - The timing models leave out the block's derates (see Timing models).

@@ -129,7 +129,12 @@ Sign-off
 
 The port-skew outliers are the last flops of scan chains 4, 7 and 11 (``lattice_macro_address``),
 because the chains are now walked from the latest leaf clock net to the earliest and end on the
-earliest. The two scan outputs lost their port buffers in timing repair, which may remove buffers.
+earliest. The two scan outputs lost their port buffers at the clock stage: ``buffer_ports`` had
+made the port buffers of HB3 delay cells, which the flow now allows for hold, and the scan reorder
+took only BUF cells for port buffers. It tied the ports to the new last flops and removed the HB3
+cells as unloaded. Repair put wire buffers on ten of the twelve scan outputs, and two were left
+bare. After this run the flow names BUFx2 for port buffers, and the reorder takes HB cells for
+buffers.
 
 Project checks
 ==============
