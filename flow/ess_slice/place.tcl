@@ -14,7 +14,8 @@ stitch_scan_chains
 estimate_parasitics -placement
 
 # REPAIR
-buffer_ports -inputs -outputs
+# The port buffers are named, because the resizer would take a hold buffer (HB3) for them.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 repair_design
 
 # LEGALIZATION

@@ -421,8 +421,8 @@ proc stitch_scan_chains {{chains 12} {max_length 1000} {reset_ports {rst_n arese
 }
 
 # REORDER AFTER THE TREE
-# Each chain keeps its flops, but its core_clk part is walked by leaf clock net, from the latest net to the
-# earliest, so that a shift step seldom captures later than it launches and needs no hold buffer. Within
+# Each chain keeps its flops, but its core_clk part is walked by leaf clock net in falling order of arrival,
+# so that a shift step seldom captures later than it launches and needs no hold buffer. Within
 # a leaf net the walk takes the nearest flop. Arrivals are the placement estimate at the slowest corner.
 # The chains are read from the placement's list, and the new order goes to a list of its own.
 proc reorder_scan_chains {{reset_ports {rst_n aresetn}}} {
@@ -463,7 +463,7 @@ proc reorder_scan_chains {{reset_ports {rst_n aresetn}}} {
         } else {
             set head_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
             foreach iterm [$head_net getITerms] {
-                if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
                     set head_net [[[$iterm getInst] findITerm Y] getNet]
                 }
             }
@@ -473,7 +473,7 @@ proc reorder_scan_chains {{reset_ports {rst_n aresetn}}} {
         set scan_out [$block findBTerm "scan_out\[$chain\]"]
         set out_net [$scan_out getNet]
         set driver [net_driver $out_net]
-        if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
             set out_load [[$driver getInst] findITerm A]
         } else {
             set out_load $scan_out
@@ -497,7 +497,25 @@ proc reorder_scan_chains {{reset_ports {rst_n aresetn}}} {
         set order {}
         set x 0
         set y 0
-        foreach group [lsort -real -decreasing -index 1 $ranked] {
+        # The scan ports' registers count in the port skew, so the walk starts at the leaf net nearest the
+        # chain's mean arrival, runs down to the earliest and wraps round to the latest. One shift step, at
+        # the wrap, then launches early and may take a hold buffer.
+        set ranked [lsort -real -decreasing -index 1 $ranked]
+        set mean 0.0
+        foreach group $ranked {
+            set mean [expr {$mean + [lindex $group 1] * [llength [dict get $groups [lindex $group 0]]]}]
+        }
+        set mean [expr {$mean / [llength $core]}]
+        set start 0
+        set index 0
+        foreach group $ranked {
+            if {abs([lindex $group 1] - $mean) < abs([lindex $ranked $start 1] - $mean)} {
+                set start $index
+            }
+            incr index
+        }
+        set ranked [concat [lrange $ranked $start end] [lrange $ranked 0 [expr {$start - 1}]]]
+        foreach group $ranked {
             set left [dict get $groups [lindex $group 0]]
             while {[llength $left] > 0} {
                 set best 0
