@@ -603,10 +603,14 @@ The flow builds the tree in these steps:
   register more than 25 ps ahead of the earliest twentieth, gets delay cells
   in front of its gate or clock pin.
 - The scan chains are then reordered. Each chain keeps its flops but walks
-  them by leaf clock net from the latest to the earliest, nearest flop first
+  them by leaf clock net in falling order of arrival, nearest flop first
   within a net, so a shift step seldom captures later than it launches. On
   the trial placement this took the endpoints that need hold repair at the
-  tree from 2,130 to 718.
+  tree from 2,130 to 718. The walk starts at the leaf net nearest the chain's
+  mean and wraps round from the earliest to the latest, because the first
+  and last flops are port registers and count in the port skew. In
+  release-1.0 the walk still began at the latest net, and three chain ends
+  were up to 66.6 ps from the port registers' mean.
 
 Hold repair uses the HB4 delay cell, which replaces two to five BUFx2 on a
 path. With the steps above, release-1.0 needed 273 hold buffers at the tree
