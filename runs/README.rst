@@ -109,6 +109,15 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - 0 (global); 0 router markers
      - 0 in the judged rules
      - 50,039 cells, 7,015 um² cells, 7,022 um² macros
+   * - `eco-stage <eco-stage.rst>`_
+     - working tree of this record's commit
+     - ECO stage trials, stopped
+     - 0.0 ps in the repair's own view (release-1.0 database)
+     -
+     - +2.2 ps in the repair's own view
+     - 
+     - 2,598 to 17,162 router markers in trials; DRT-0218 on the release database
+     - 119 resized cells, 10 hold buffers
 
 ``signoff.csv`` holds the main figures of release-1.0, written by
 ``signoff run signoff/ess_slice.toml --record``; the check ``record`` holds later runs within 2% of

@@ -1,0 +1,52 @@
+=========
+ECO stage
+=========
+
+The ECO stage (``make eco``) is meant to repair the routed database on its own extracted
+parasitics, legalize only new and resized cells, reroute only the nets they touch and leave the
+rest of the routing as it is. It is not finished, and release-1.0 takes its final database from
+the routed one.
+
+First attempt
+=============
+
+In the first full pass the stage extracted the routed database, read the SPEF back, repaired it
+(104 resized cells, 775 hold buffers), destroyed the wires of the touched nets and ran the
+detailed router, which reached 1.6 million markers at 27 GB and was stopped (record
+first-full-pass).
+
+Second attempt
+==============
+
+Trials on copies of the first pass's routed database (``build/eco_dev``, 6 threads) found two
+causes:
+
+- Extraction rewrites the wires it reads and drops the router's patches, so the database that the
+  router saw afterwards broke the rules everywhere. The script now copies every routed wire before
+  extraction and puts the copies back after writing the SPEF. The SPEF is read once for each
+  corner, so hold repair at FF sees FF parasitics.
+- The router rips up every regular net that has guides in its first passes, and the guides of the
+  full route stay in the database. The script makes every net that keeps its wire special for the
+  router, with its shapes copied into special wires, and gives the nets their own wires back
+  afterwards. Nets with a wire below M4 over a changed cell are rerouted along their old guides.
+
+With the held nets special but without their shapes, the router reported no marker after about
+8 minutes, but a check of the whole layout afterwards found 2,731 markers, 2,103 of them shorts:
+the router had not seen the held wires. With their shapes as special wires it left 2,598 and,
+with more nets freed, 17,162 markers.
+
+On the release database
+=======================
+
+The script of the second attempt ran on a copy of release-1.0's routed database. Its repair view
+started at the sign-off figures (−93.8 ps at SS, −0.3 ps at FF) and ended at 0.0 ps and +2.2 ps,
+with 119 cells resized (59 up, 60 to a faster threshold voltage) and 10 hold buffers. It held
+48,993 nets and rerouted 356 nets of changed cells and 1,361 nets over them, and the detailed
+router stopped at once::
+
+    [ERROR DRT-0218] Guide is not connected to design for net _33201_
+
+The rerouted nets kept guides of the full route that no longer reach pins of cells that moved in
+legalization. New guides for them from the incremental global route, or a reroute of every wire
+with the guides kept (the sign-off tool's notes give 20 minutes at this size), are the next
+steps. The figures above are the repair's own view and were not confirmed by sign-off.
