@@ -110,7 +110,7 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - 0 in the judged rules
      - 50,039 cells, 7,015 um² cells, 7,022 um² macros
    * - `eco-stage <eco-stage.rst>`_
-     - working tree of this record's commit
+     - 60efb84
      - ECO stage trials, stopped
      - 0.0 ps in the repair's own view (release-1.0 database)
      -
