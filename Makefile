@@ -16,7 +16,7 @@ RTL     := $(sort $(wildcard rtl/*.sv))
 SETUP   := flow/$(DESIGN)/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
 SDC     := constraints/$(DESIGN).func.sdc
 
-.PHONY: all synth floorplan place clock groute route eco finish check-floorplan check-floorplan-bad ci signoff clean FORCE
+.PHONY: all synth floorplan place clock groute route eco finish check-floorplan check-floorplan-bad check-floorplan-outline-bad ci signoff clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -96,6 +96,17 @@ check-floorplan-bad: $(BUILD)/place.odb
 	    { echo "check_floorplan failed, but not on the moved pin"; tail -n 5 $(BUILD)/logs/check_floorplan_bad.log; exit 1; }
 	@echo "check_floorplan rejected the moved pin"
 
+# The case grows the die past the outline fixed at RTL freeze. The check must fail, and on the outline.
+check-floorplan-outline-bad: $(BUILD)/place.odb
+	@mkdir -p $(BUILD)/logs
+	@if CHECK_EDIT=tests/cases/floorplan/grown_die.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BUILD)/logs/check_floorplan_outline_bad.log 2>&1; then \
+	    echo "check_floorplan passed a grown die"; exit 1; \
+	fi
+	@grep "^FAIL outline" $(BUILD)/logs/check_floorplan_outline_bad.log || \
+	    { echo "check_floorplan failed, but not on the outline"; tail -n 5 $(BUILD)/logs/check_floorplan_outline_bad.log; exit 1; }
+	@echo "check_floorplan rejected the grown die"
+
 include scripts/checks.mk
 include scripts/power.mk
 
@@ -107,7 +118,7 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb --out build/signoff/early
-	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-scan-bad check-scan check-scan-bad
+	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-outline-bad check-floorplan-scan-bad check-scan check-scan-bad
 	$(MAKE) check-xprop check-xprop-bad check-vt check-vt-bad check-gating check-gating-bad
 
 groute: $(BUILD)/groute.odb
