@@ -50,3 +50,7 @@ The rerouted nets kept guides of the full route that no longer reach pins of cel
 legalization. New guides for them from the incremental global route, or a reroute of every wire
 with the guides kept (the sign-off tool's notes give 20 minutes at this size), are the next
 steps. The figures above are the repair's own view and were not confirmed by sign-off.
+
+A further trial on the first pass's database, which rerouted 739 nets of changed cells and 776
+nets over them and held 54,151, was still going when this record was written. After 35 router
+iterations its marker count was between 13 and 23 and no longer falling.
