@@ -106,11 +106,31 @@ set passthrough_sinks [gated_sinks [$block findInst $passthrough_gate]]
 delay_clock $passthrough_gate/CLK $passthrough_sinks [expr {$core_mean - 25e-12}] BUFx12_ASAP7_75t_L \
     passthrough_clock_delay
 
+# LANE STATE TREES
+# The level-select decode from each lane's state registers to its select registers is the block's longest
+# path, and the state registers have 78 ps or more to spare as endpoints. Each lane's state gate is taken
+# one level up the tree, off its leaf buffer, so its registers launch one buffer earlier.
+set state_gates {}
+set state_sinks {}
+foreach gate [$block getInsts] {
+    if {![string match {g_lane*u_gate_state.u_cell} [$gate getName]]} continue
+    set clock_pin [$gate findITerm CLK]
+    set leaf_buffer [[[$clock_pin getNet] getFirstOutput] getInst]
+    set upper_net [[$leaf_buffer findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper_net
+    lappend state_gates [$gate getName]
+    lappend state_sinks {*}[gated_sinks $gate]
+    puts "clock: [$gate getName] moved from [$leaf_buffer getName] to [$upper_net getName]"
+}
+estimate_parasitics -placement
+
 # EARLY GATED TREES
 # A gate with few registers, such as the packer's word gate, comes out of the tree builder up to 40 ps
 # ahead of the core registers' mean. Each gated tree more than 20 ps ahead is delayed to 10 ps ahead.
 foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]] || [$gate getName] eq $passthrough_gate} continue
+    if {![string match ICG* [[$gate getMaster] getName]] || [$gate getName] eq $passthrough_gate
+        || [$gate getName] in $state_gates} continue
     set sinks [gated_sinks $gate]
     if {[llength $sinks] == 0 || [lindex $sinks 0] ni $core_sinks} continue
     if {[mean_arrival $sinks] < $core_mean - 20e-12} {
@@ -126,6 +146,7 @@ estimate_parasitics -placement
 sta::worst_slack -max
 set arrivals {}
 foreach pin $core_sinks {
+    if {$pin in $state_sinks} continue
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     lappend arrivals [list $pin [$path arrival]]
 }

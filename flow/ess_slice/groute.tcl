@@ -16,8 +16,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file groute_congestion_design.rpt]
 
+# Setup is repaired with a margin, because in release-1.0 the level-select decode lost 127 ps of data
+# path from this estimate to the extracted route, on nets that the detailed router lengthened.
+set setup_margin 30
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
 global_route -start_incremental
 detailed_placement
@@ -28,7 +31,7 @@ global_route -end_incremental -congestion_report_file [report_file groute_conges
 # repaired once more on the new routes.
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file groute_congestion_final.rpt]

@@ -68,7 +68,10 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # ROUTING
+# Against release-1.0's extraction, the global-route estimate was 4 to 10% low in capacitance on nets
+# above 2 fF (record closure-skew-margin).
 set signal_layers M2-M7
+set route_cap_scale 1.08
 set clock_layers M4-M7
 
 # PLACEMENT

@@ -28,11 +28,19 @@ proc setup_timing {} {
     set_parasitics_model
 }
 
+# The signal layers' capacitance is scaled to the extraction of a routed run of this block.
 # The platform leaves M8 and M9 without resistance, which stops power grid analysis.
 # These values come from the kit's extraction rules. Clock wires are estimated on M5, because
 # the platform's clock average is nearly three times the resistance of M5.
 proc set_parasitics_model {} {
     source $::platform_dir/setRC.tcl
+    set file [open $::platform_dir/setRC.tcl]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+            set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $::route_cap_scale}]
+        }
+    }
+    close $file
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
     set_wire_rc -clock -layer M5
