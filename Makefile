@@ -137,14 +137,15 @@ PLATFORM  := $(FLOW_HOME)/platforms/asap7
 CELL_GDS  := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds,$(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds,$(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
 LEFS      := $(PLATFORM)/lef/asap7_tech_1x_201209.lef,$(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef,$(PLATFORM)/lef/fakeram_256x128.lef,$(PLATFORM)/lef/fakeram_256x64.lef
 
-# The ECO stage repairs the routed database with extracted parasitics and reroutes only what changed.
-# ECO_SCRIPT may name a script of edits that runs first.
+# The ECO stage swaps threshold-voltage flavours on the routed database, timed with its extraction, and
+# keeps every wire. ECO_SCRIPT may name a script of edits that runs first.
 eco: $(BUILD)/eco.odb
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.stamp
 	$(OPENROAD) flow/$(DESIGN)/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -n 20 $(BUILD)/logs/eco.log; exit 1; }
-	@grep -E "^eco:|Number of violations" $(BUILD)/logs/eco.log | tail -n 2
+	@grep -E "^eco:" $(BUILD)/logs/eco.log | tail -n 1
+	@head -4 $(BUILD)/reports/eco_timing.txt
 
-FINISH_FROM ?= route
+FINISH_FROM ?= eco
 export FINISH_FROM
 
 finish: $(BUILD)/final.gds

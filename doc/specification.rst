@@ -599,9 +599,16 @@ The flow builds the tree in these steps:
   each at FF. Further ahead, the other port registers would be more than the
   47 ps of port skew from the port registers' mean, which the 320
   pass-through registers dominate.
+- Each lane's state gate is taken one level up the tree, off its leaf
+  buffer, so the state registers launch one buffer earlier (about 50 ps at
+  SS) than the registers around them. The level-select decode from the state
+  registers to the select registers is the longest path of the block, and
+  in release-1.0 the state registers had 78 ps or more of setup slack as
+  endpoints. On release-1.0's placement the core register skew stayed at
+  72.0 ps at SS and 43.8 ps at FF at the tree stage.
 - Every other gated tree more than 20 ps ahead of the core mean, and every
-  register more than 25 ps ahead of the earliest twentieth, gets delay cells
-  in front of its gate or clock pin.
+  register more than 25 ps ahead of the earliest twentieth outside the lanes'
+  state trees, gets delay cells in front of its gate or clock pin.
 - The scan chains are then reordered. Each chain keeps its flops but walks
   them by leaf clock net in falling order of arrival, nearest flop first
   within a net, so a shift step seldom captures later than it launches. On
@@ -780,6 +787,16 @@ port registers, and the minimum delays are zero.
 The 671 ps SRAM read window is counted without the early clock tap, which
 adds about 70 ps to it. ``client_ready`` has no budget in the requirements,
 and we give it the framer's 420 ps.
+
+Global route repairs setup to 30 ps of slack, with the signal layers'
+capacitance scaled by 1.08. In release-1.0 global route read the decode's
+data path 127 ps shorter than the extracted layout did, and nets above 2 fF
+were extracted 4 to 10% above the estimate on average. The ECO stage then
+swaps threshold-voltage flavours on the routed database against its own
+extraction, which keeps every wire. LVT cells on failing setup paths, unless
+they lie on a path with less than 5 ps of hold slack, and the drivers of pins
+over the slew limit move to SLVT. SLVT cells on failing hold paths move back
+to LVT where 10 ps of setup slack remain.
 
 Known limitations
 =================

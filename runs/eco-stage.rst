@@ -2,10 +2,10 @@
 ECO stage
 =========
 
-The ECO stage (``make eco``) is meant to repair the routed database on its own extracted
-parasitics, legalize only new and resized cells, reroute only the nets they touch and leave the
-rest of the routing as it is. It is not finished, and release-1.0 takes its final database from
-the routed one.
+The ECO stage (``make eco``) repairs the routed database on its own extracted parasitics. The
+first two attempts resized and buffered cells and rerouted the nets they touched, and neither
+finished. The third swaps threshold-voltage flavours only, which keeps every wire, and the final
+stage takes its database from it by default.
 
 First attempt
 =============
@@ -54,3 +54,56 @@ steps. The figures above are the repair's own view and were not confirmed by sig
 A further trial on the first pass's database, which rerouted 739 nets of changed cells and 776
 nets over them and held 54,151, was still going when this record was written. After 35 router
 iterations its marker count was between 13 and 23 and no longer falling.
+
+Third attempt: flavour swaps
+============================
+
+Every flavour of an ASAP7 cell has the same layout and pins, so a swap between LVT, SLVT and
+RVT keeps the routing and its extraction valid, and needs only a new GDS. The stage extracts the
+routed database (with the wire copies of the second attempt), reads the SPEF for each corner and
+then:
+
+- moves every LVT cell on each failing setup path at SS to SLVT, in passes, unless the cell lies
+  on a path with less than 5 ps of hold slack at FF;
+- moves the driver of each pin over the slew limit to SLVT;
+- moves cells on failing hold paths at FF one flavour slower (SLVT to LVT, LVT buffers and delay
+  cells to RVT), and undoes a swap that leaves the cell less than 10 ps of setup slack;
+- places the fill again and saves ``eco.odb``.
+
+Trials on a copy of release-1.0's routed database (``build/eco_vt``, 4 threads, about 10
+minutes) found two faults of the first draft:
+
+- The cells of a path included the clock buffers of its launching tree, so the root and the
+  lanes' state trees went to SLVT. That moved the whole tree and made 20 hold misses at FF
+  between the core and AXI clocks. Cells that drive a clock net are now left alone.
+- A swap made with the database's ``swapMaster`` dropped the parasitics of the cell's nets from
+  timing, so the session read −827.1 ps where a fresh session on the saved database read
+  −67.5 ps. The swap now goes through ``replace_cell``, and the session and a fresh reading
+  agree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release-1.0 routed database
+     - before
+     - after the stage
+   * - setup WNS at SS
+     - −93.8 ps, 99 endpoints
+     - −67.5 ps, 9 endpoints
+   * - setup TNS
+     - −3,695 ps
+     - −137.6 ps
+   * - slew over 320 ps
+     - 3 pins
+     - none
+   * - hold WNS at FF
+     - −0.3 ps, 1 endpoint
+     - −0.3 ps, 1 endpoint
+   * - cells swapped
+     -
+     - 437 to SLVT
+
+The 9 setup endpoints left are decode paths with every cell already SLVT. The hold miss is a
+flop's output wired straight to the next scan input, so its only cell is the launching flop, and
+RVT flops have no view in the flow's sessions. The stage is therefore a finishing step after a
+route that nearly meets timing, not a cure for a large miss.

@@ -4,113 +4,6 @@ load_stage route 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# WIRE SHAPES
-# Boxes of a routed wire, as arguments of dbSBox_create: {layer x1 y1 x2 y2} for a segment or patch and
-# {via x y} for a via. Segments reach half their width past each end unless the point gives its own
-# extension. The decoder does not hand out a patch's corners, so they are read from the raw entries
-# (opcode 14 and three operands), in the same order.
-proc wire_shapes {wire decoder} {
-    set patches {}
-    for {set index 0} {$index < [$wire length]} {incr index} {
-        if {([$wire getOpcode $index] & 31) == 14} {
-            lappend patches [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
-        }
-    }
-    set shapes {}
-    set start 1
-    $decoder begin $wire
-    while {[set opcode [$decoder next]] != 12} {
-        switch $opcode {
-            0 - 1 - 2 - 3 {
-                set layer [$decoder getLayer]
-                set width [$layer getWidth]
-                set start 1
-            }
-            4 - 5 {
-                if {$opcode == 4} {
-                    lassign [$decoder getPoint] x y
-                    set extension [expr {$width / 2}]
-                } else {
-                    lassign [$decoder getPoint_ext] x y extension
-                }
-                if {!$start} {
-                    set half [expr {$width / 2}]
-                    if {$y == $last_y && ($x != $last_x || [$layer getDirection] eq "HORIZONTAL")} {
-                        if {$x >= $last_x} {
-                            lappend shapes [list $layer [expr {$last_x - $last_extension}] [expr {$y - $half}] \
-                                [expr {$x + $extension}] [expr {$y + $half}]]
-                        } else {
-                            lappend shapes [list $layer [expr {$x - $extension}] [expr {$y - $half}] \
-                                [expr {$last_x + $last_extension}] [expr {$y + $half}]]
-                        }
-                    } elseif {$y >= $last_y} {
-                        lappend shapes [list $layer [expr {$x - $half}] [expr {$last_y - $last_extension}] \
-                            [expr {$x + $half}] [expr {$y + $extension}]]
-                    } else {
-                        lappend shapes [list $layer [expr {$x - $half}] [expr {$y - $extension}] \
-                            [expr {$x + $half}] [expr {$last_y + $last_extension}]]
-                    }
-                }
-                set start 0
-                set last_x $x
-                set last_y $y
-                set last_extension $extension
-            }
-            6 - 7 {
-                set via [expr {$opcode == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
-                lappend shapes [list $via $last_x $last_y]
-                if {[$layer getName] eq [[$via getBottomLayer] getName]} {
-                    set layer [$via getTopLayer]
-                } else {
-                    set layer [$via getBottomLayer]
-                }
-                set width [$layer getWidth]
-                set last_extension [expr {$width / 2}]
-            }
-            8 {
-                lassign [lindex $patches 0] dx1 dy1 dx2 dy2
-                set patches [lrange $patches 1 end]
-                lappend shapes [list $layer [expr {$last_x + $dx1}] [expr {$last_y + $dy1}] \
-                    [expr {$last_x + $dx2}] [expr {$last_y + $dy2}]]
-            }
-            11 {
-                set width [[$decoder getRule] getWidth]
-            }
-        }
-    }
-    if {[llength $patches]} {
-        error "wire_shapes: [llength $patches] patches of [[$wire getNet] getName] not decoded"
-    }
-    return $shapes
-}
-
-# True when an M1 or M2 segment, or a via with its foot on either, overlaps one of the areas filed in
-# square bins of the given size.
-proc over_changed {shapes bins bin} {
-    foreach shape $shapes {
-        if {[llength $shape] == 5} {
-            lassign $shape layer left bottom right top
-            if {[$layer getRoutingLevel] > 2} continue
-        } else {
-            lassign $shape via x y
-            if {[[$via getBottomLayer] getRoutingLevel] > 2} continue
-            lassign [list $x $y $x $y] left bottom right top
-        }
-        for {set column [expr {$left / $bin}]} {$column <= $right / $bin} {incr column} {
-            for {set row [expr {$bottom / $bin}]} {$row <= $top / $bin} {incr row} {
-                if {![dict exists $bins $column,$row]} continue
-                foreach area [dict get $bins $column,$row] {
-                    lassign $area area_left area_bottom area_right area_top
-                    if {$left < $area_right && $right > $area_left && $bottom < $area_top && $top > $area_bottom} {
-                        return 1
-                    }
-                }
-            }
-        }
-    }
-    return 0
-}
-
 # NET NAMES
 # A net that shares an instance's name is renamed, because the SPEF reader takes the pair for one object
 # and leaves the net without parasitics.
@@ -144,132 +37,161 @@ read_spef -corner ss $build_dir/eco_start.spef
 read_spef -corner ff $build_dir/eco_start.spef
 write_timing_summary [report_file eco_start_timing.txt]
 
-# HOLD THE PLACEMENT
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+
+# THRESHOLD-VOLTAGE SWAPS
+# Every cell flavour of the library has the same layout and pins, so a swap between LVT and SLVT keeps
+# the routing, and the extracted parasitics stay valid. Setup and slew misses take faster cells and hold
+# misses slower ones. Resizing or buffering would need a reroute.
+proc vt_twin {inst flavour} {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|SL|R)$} $name "_ASAP7_75t_$flavour" twin] || $twin eq $name
+        || [llength [get_lib_cells -quiet */$twin]] == 0} {
+        return NULL
+    }
+    return [[ord::get_db] findMaster $twin]
 }
 
-# REPAIR
-global_route -start_incremental
+proc flavour {inst} {
+    regexp {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] -> flavour
+    return $flavour
+}
+
+# The swap goes through timing, which keeps the parasitics of the cell's nets.
+proc swap_flavour {inst flavour} {
+    set twin [vt_twin $inst $flavour]
+    if {$twin eq "NULL"} {
+        return 0
+    }
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$twin getName]] 0]
+    return 1
+}
+
+# Cells that drive the data path, not the clock.
+proc path_insts {path_end} {
+    set insts {}
+    foreach pin [[$path_end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [$iterm isOutputSignal] && [[$iterm getNet] getSigType] ne "CLOCK"} {
+            lappend insts [$iterm getInst]
+        }
+    }
+    return $insts
+}
+
+# Worst hold slack at FF through any output of a cell, in ps.
+proc cell_hold_slack {inst} {
+    set worst 1e6
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set slack [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
+        if {$slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Cells of each failing path, read before any swap, since a swap invalidates the paths found.
+proc missed_paths {delay corner} {
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 -group_path_count 1000 \
+                          -endpoint_path_count 1] {
+        lappend paths [path_insts $path_end]
+    }
+    return $paths
+}
+
+# Worst setup slack at SS through any output of a cell, in ps.
+proc cell_setup_slack {inst} {
+    set worst 1e6
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
 if {[info exists ::env(ECO_SCRIPT)]} {
     source $::env(ECO_SCRIPT)
 }
-repair_design
-repair_timing -setup -repair_tns 100
+set faster 0
+set slower 0
 
-# Hold is repaired on extracted wires, which sign-off reads too, so 2 ps of margin is enough here.
-repair_timing -hold -hold_margin 2 -max_buffer_percent 10
+# SETUP
+# Each pass moves every LVT cell on each failing path to SLVT, unless the cell is on a path with less
+# than 5 ps of hold slack.
+set hold_keep 5.0
+for {set pass 0} {$pass < 20} {incr pass} {
+    set misses [missed_paths max ss]
+    set candidates {}
+    foreach insts $misses {
+        foreach inst $insts {
+            if {[vt_twin $inst SL] ne "NULL" && [cell_hold_slack $inst] >= $hold_keep} {
+                lappend candidates $inst
+            }
+        }
+    }
+    set count 0
+    foreach inst [lsort -unique $candidates] {
+        incr count [swap_flavour $inst SL]
+    }
+    puts "eco: setup pass $pass, [llength $misses] endpoints missed, $count cells to SLVT"
+    incr faster $count
+    if {$count == 0} break
+}
+
+# SLEW
+# The driver of each pin over its slew limit moves to SLVT.
+report_check_types -max_slew -violators > [report_file eco_slew_start.txt]
+set file [open [report_file eco_slew_start.txt]]
+foreach line [split [read $file] \n] {
+    if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        incr faster [swap_flavour [[sta::sta_to_db_pin $driver] getInst] SL]
+    }
+}
+close $file
+
+# HOLD
+# On each failing hold path, cells move one flavour slower at a time (SLVT to LVT, and LVT buffers and
+# delay cells to RVT, the only RVT cells whose views every stage loads), and a swap that leaves the cell
+# less than 10 ps of setup slack is undone.
+set setup_keep 10.0
+for {set pass 0} {$pass < 10} {incr pass} {
+    set misses [missed_paths min ff]
+    set count 0
+    foreach insts $misses {
+        foreach inst $insts {
+            set old [flavour $inst]
+            if {![swap_flavour $inst [dict get {SL L L R R R} $old]]} continue
+            if {[cell_setup_slack $inst] < $setup_keep} {
+                swap_flavour $inst $old
+            } else {
+                incr count
+            }
+        }
+    }
+    puts "eco: hold pass $pass, [llength $misses] endpoints missed, $count cells one flavour slower"
+    incr slower $count
+    if {$count == 0} break
+}
+puts "eco: $faster cells to SLVT, $slower one flavour slower"
+set_case_analysis 0 [get_ports scan_en]
 write_timing_summary [report_file eco_repair_timing.txt]
-
-# LEGALIZE NEW AND RESIZED CELLS
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# REROUTE WHAT CHANGED
-set touched {}
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    set box [$inst getBBox]
-    lappend changed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental -congestion_report_file [report_file eco_congestion.rpt]
-
-# HOLD THE OTHER WIRES
-# The detailed router rips up and reroutes every regular net in its first passes, which took as long as
-# the full route. The nets that keep their wires are made special for it, with their wires copied into
-# special boxes, and get their own wires back afterwards. A net with wires on M1 or M2 over a new,
-# resized or moved cell would block its pins, so it is rerouted instead, along the guides of the full
-# route that are still in the database.
-set bin 2000
-set bins {}
-foreach area $changed {
-    lassign $area left bottom right top
-    for {set column [expr {$left / $bin}]} {$column <= $right / $bin} {incr column} {
-        for {set row [expr {$bottom / $bin}]} {$row <= $top / $bin} {incr row} {
-            dict lappend bins $column,$row $area
-        }
-    }
-}
-set decoder [odb::dbWireDecoder]
-set held {}
-set freed 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial]} continue
-    set shapes [wire_shapes $wire $decoder]
-    if {[over_changed $shapes $bins $bin]} {
-        odb::dbWire_destroy $wire
-        incr freed
-        continue
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach shape $shapes {
-        odb::dbSBox_create $swire {*}$shape NONE
-    }
-    $wire detach
-    $net clearGuides
-    $net setSpecial
-    lappend held $net $wire
-}
-puts "eco: [dict size $touched] nets of changed cells and $freed nets over them rerouted, [expr {[llength $held] / 2}] held"
-
-# The access points of the full route still name the pins of held nets, and the router's write-back
-# stops on them (signal 11), so they are removed first.
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        $iterm clearPrefAccessPoints
-    }
-}
-foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-}
-detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter 64 -or_seed 1 -verbose 1
-
-foreach {net wire} $held {
-    $net destroySWires
-    $net clearSpecial
-    $wire attach $net
-}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file eco_drv.txt]
 
 # FILL
+# Fill is placed again, because it takes the implant of the cells beside each gap.
+remove_fillers
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-check_power_grid -net VDD
-check_power_grid -net VSS
 save_stage eco
 
 # REPORTS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-read_spef -corner ss $build_dir/eco.spef
-read_spef -corner ff $build_dir/eco.spef
-set_case_analysis 0 [get_ports scan_en]
 write_stage_reports eco
