@@ -140,8 +140,9 @@ foreach gate [$block getInsts] {
 }
 
 # EARLY REGISTERS
-# The tree builder leaves a few registers on the trunk far ahead of the rest. Each one more than 25 ps
-# ahead of the earliest twentieth of the core registers is delayed to it.
+# The tree builder leaves a few registers on the trunk far ahead of the rest. Each one more than 10 ps
+# ahead of the earliest twentieth of the core registers is delayed to it. In the extracted layout such a
+# register came out 44 ps ahead of the mean at FF, and missed hold where a scan chain wraps round from it.
 estimate_parasitics -placement
 sta::worst_slack -max
 set arrivals {}
@@ -155,7 +156,7 @@ set early_limit [lindex $arrivals [expr {[llength $arrivals] / 20}] 1]
 set index 0
 foreach entry $arrivals {
     lassign $entry pin arrival
-    if {$arrival > $early_limit - 25e-12} break
+    if {$arrival > $early_limit - 10e-12} break
     set iterm [sta::sta_to_db_pin $pin]
     delay_clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [list $pin] $early_limit BUFx4_ASAP7_75t_L \
         early_clock_delay_$index
@@ -168,7 +169,7 @@ detailed_placement
 
 # REPAIR
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
 detailed_placement

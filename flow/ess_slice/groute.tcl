@@ -11,7 +11,7 @@ global_route -congestion_iterations 100 -congestion_report_file [report_file gro
 
 # REPAIR WITH ROUTED PARASITICS
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file groute_congestion_design.rpt]
@@ -30,7 +30,7 @@ global_route -end_incremental -congestion_report_file [report_file groute_conges
 # Hold buffers and the reroute around them cost some setup paths their margin, so setup and slew are
 # repaired once more on the new routes.
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 global_route -start_incremental
 detailed_placement

@@ -16,7 +16,7 @@ estimate_parasitics -placement
 # REPAIR
 # The port buffers are named, because the resizer would take a hold buffer (HB3) for them.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
-repair_design
+repair_design -max_wire_length $max_wire_length
 
 # LEGALIZATION
 detailed_placement

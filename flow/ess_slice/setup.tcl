@@ -72,6 +72,9 @@ set tap_distance 25
 # above 2 fF (record closure-skew-margin).
 set signal_layers M2-M7
 set route_cap_scale 1.08
+# The pass-through inputs run about 200 um from the north pins to their flops, and one BUFx2 at the pin
+# gave 355 ps of slew there after routing, where global route had read none over the limit.
+set max_wire_length 120              ;# um, longest wire that repair leaves unbuffered
 set clock_layers M4-M7
 
 # PLACEMENT
@@ -80,7 +83,8 @@ set clock_layers M4-M7
 set place_density 0.45
 
 # CLOCK TREE AND HOLD
-set hold_margin 5                    ;# ps, above the 8 ps of uncertainty
+# Extraction read one scan step's hold 13 ps below the global-route estimate (record closure-skew-margin).
+set hold_margin 10                   ;# ps, above the 8 ps of uncertainty
 
 # ROUTING
 set route_adjustment 0.25
