@@ -119,6 +119,34 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - 2,598 to 17,162 router markers in trials; DRT-0218 on the release database
      - 119 resized cells, 10 hold buffers
 
-``signoff.csv`` holds the main figures of release-1.0, written by
+   * - `eco-stage <eco-stage.rst>`_ (third attempt)
+     - b5bfbe9
+     - flavour swaps on release-1.0's routed database
+     - −67.5 ps (−93.8 ps before)
+     - −137.6 ps
+     - −0.3 ps
+     - wires kept
+     - not run
+     - 437 cells to SLVT; slew misses 3 to 0
+   * - `lane-fences <lane-fences.rst>`_
+     - 14ff5d2
+     - global placement, diverged
+     - 
+     - 
+     - not timed
+     - lane groups' overflow stuck at 1.95
+     - not run
+     - 15,519 and 15,429 cells in the lane groups
+   * - `closure-skew-margin <closure-skew-margin.rst>`_
+     - 14ff5d2, 5f715ae
+     - GDS, views, ECO, whole sign-off run
+     - +7.1 ps (−38.1 ps before the ECO)
+     - 0
+     - −11.6 ps (−17.0 ps at SS)
+     - 0 (global); 0 router markers
+     - 0 in the judged rules
+     - 49,940 cells, 6,986 um² cells; static drop 2.25%
+
+``signoff.csv`` holds the main figures of the latest run with ``--record``, written by
 ``signoff run signoff/ess_slice.toml --record``; the check ``record`` holds later runs within 2% of
 it.

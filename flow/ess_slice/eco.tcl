@@ -91,10 +91,11 @@ proc cell_hold_slack {inst} {
     return $worst
 }
 
-# Cells of each failing path, read before any swap, since a swap invalidates the paths found.
-proc missed_paths {delay corner} {
+# Cells of each failing path at the given corners, read before any swap, since a swap invalidates the
+# paths found.
+proc missed_paths {delay corners} {
     set paths {}
-    foreach path_end [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 -group_path_count 1000 \
+    foreach path_end [find_timing_paths -path_delay $delay {*}$corners -slack_max 0 -group_path_count 1000 \
                           -endpoint_path_count 1] {
         lappend paths [path_insts $path_end]
     }
@@ -126,7 +127,7 @@ set slower 0
 # than 5 ps of hold slack.
 set hold_keep 5.0
 for {set pass 0} {$pass < 20} {incr pass} {
-    set misses [missed_paths max ss]
+    set misses [missed_paths max {-corner ss}]
     set candidates {}
     foreach insts $misses {
         foreach inst $insts {
@@ -158,12 +159,13 @@ foreach line [split [read $file] \n] {
 close $file
 
 # HOLD
-# On each failing hold path, cells move one flavour slower at a time (SLVT to LVT, and LVT buffers and
-# delay cells to RVT, the only RVT cells whose views every stage loads), and a swap that leaves the cell
-# less than 10 ps of setup slack is undone.
+# Hold is judged at both corners, as sign-off judges it at every corner. On each failing hold path, cells
+# move one flavour slower at a time (SLVT to LVT, and LVT buffers and delay cells to RVT, the only RVT
+# cells whose views every stage loads), and a swap that leaves the cell less than 10 ps of setup slack
+# is undone.
 set setup_keep 10.0
 for {set pass 0} {$pass < 10} {incr pass} {
-    set misses [missed_paths min ff]
+    set misses [missed_paths min {}]
     set count 0
     foreach insts $misses {
         foreach inst $insts {
