@@ -607,8 +607,11 @@ The flow builds the tree in these steps:
   endpoints. On release-1.0's placement the core register skew stayed at
   72.0 ps at SS and 43.8 ps at FF at the tree stage.
 - Every other gated tree more than 20 ps ahead of the core mean, and every
-  register more than 25 ps ahead of the earliest twentieth outside the lanes'
-  state trees, gets delay cells in front of its gate or clock pin.
+  register more than 10 ps ahead of the earliest twentieth outside the lanes'
+  state trees, gets delay cells in front of its gate or clock pin. With 25 ps
+  for registers, a few registers on an early branch of the ungated tree came
+  out 62 ps ahead of the mean at FF after routing (run record
+  closure-skew-margin).
 - The scan chains are then reordered. Each chain keeps its flops but walks
   them by leaf clock net in falling order of arrival, nearest flop first
   within a net, so a shift step seldom captures later than it launches. On
@@ -788,15 +791,21 @@ The 671 ps SRAM read window is counted without the early clock tap, which
 adds about 70 ps to it. ``client_ready`` has no budget in the requirements,
 and we give it the framer's 420 ps.
 
-Global route repairs setup to 30 ps of slack, with the signal layers'
-capacitance scaled by 1.08. In release-1.0 global route read the decode's
-data path 127 ps shorter than the extracted layout did, and nets above 2 fF
-were extracted 4 to 10% above the estimate on average. The ECO stage then
-swaps threshold-voltage flavours on the routed database against its own
-extraction, which keeps every wire. LVT cells on failing setup paths, unless
-they lie on a path with less than 5 ps of hold slack, and the drivers of pins
-over the slew limit move to SLVT. SLVT cells on failing hold paths move back
-to LVT where 10 ps of setup slack remain.
+Global route repairs setup to 30 ps of slack and hold to 10 ps, with the
+signal layers' capacitance scaled by 1.08, and repair buffers every wire over
+120 um. In release-1.0 global route read the decode's data path 127 ps shorter
+than the extracted layout did, and nets above 2 fF were extracted 4 to 10%
+above the estimate on average. In the run closure-skew-margin one scan step's
+hold came out 13 ps below the estimate, and the pass-through inputs, 200 um
+behind one BUFx2 each, reached 355 ps of slew where global route read none
+over the limit.
+
+The ECO stage then swaps threshold-voltage flavours on the routed database
+against its own extraction, which keeps every wire. LVT cells on failing
+setup paths, unless they lie on a path with less than 5 ps of hold slack, and
+the drivers of pins over the slew limit move to SLVT. Cells on failing hold
+paths at SS or FF move one flavour slower (SLVT to LVT, LVT buffers to RVT)
+where 10 ps of setup slack remain.
 
 Known limitations
 =================
