@@ -551,3 +551,9 @@ These items of the sign-off of release-1.0 are open and matter at the top:
   and slew, is not finished and was not used. The final database is the
   routed one.
 - The timing models leave out the block's derates (see Timing models).
+
+The flow after release-1.0 closes the setup miss with an earlier clock for the
+lanes' state registers, margins at global route and an ECO stage of
+threshold-voltage swaps, and fixes the scan-output port buffers. Its first
+whole run (closure-skew-margin, see *Runs*) met setup at every corner, but it
+is not a release, and these notes keep release-1.0's figures.
