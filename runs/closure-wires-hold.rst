@@ -1,0 +1,71 @@
+===================
+Closure: wires, hold
+===================
+
+This run carries the fixes that the misses of closure-skew-margin called for. It was made in a
+fresh clone with release-1.0's synthesis output copied in (same RTL and script, so synthesis did
+not run again): ``make route NUM_THREADS=10`` at commit d84f773, then ``make signoff
+NUM_THREADS=14 SIGNOFF_ARGS=--record`` at 8270442, which differs from d84f773 only in the ECO
+script (hold at both corners) and documents.
+
+Fixes
+=====
+
+- Repair buffers every wire over 120 um at placement, after the tree and at global route. At
+  placement this added about 500 buffers (556 in 534 nets, against 58 in 36 nets before), among
+  them a repeater on each pass-through input.
+- Hold is repaired with 10 ps of margin (5 before): 997 hold buffers at the tree and 148 at global
+  route, against 510 and 87.
+- The tree stage delays every register more than 10 ps ahead of the earliest twentieth (25 ps
+  before). Five registers got a delay cell, among them ``lattice_macro_address[27]`` and
+  ``sd_out_valid``, where one had before.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS
+     - TNS
+     - hold WNS at FF
+     - note
+   * - placement
+     - −29.5 ps
+     - −33.7 ps
+     - not timed
+     - as closure-skew-margin
+   * - clock tree
+     - +0.5 ps
+     - 0
+     - +9.9 ps
+     - 997 hold buffers
+   * - global route
+     - +30.0 ps
+     - 0
+     - +9.8 ps
+     - no overflow; 148 hold buffers; peak 5.4 um bin at 100%
+   * - detailed route
+     -
+     -
+     -
+     - 0 violations after 8 iterations (23,561, 5,504, 4,360, 447, 61, 21, 21, 0), 1 h 42 min on
+       10 threads, 24.2 GB
+   * - ECO, own extraction
+     - −44.5 ps, 35 endpoints
+     - −370.4 ps
+     - −0.8 ps, 2 endpoints
+     - before the swaps
+   * - ECO, after the swaps
+     - +4.1 ps
+     - 0
+     - −0.8 ps, 2 endpoints
+     - 178 cells to SLVT for setup, 1 for slew
+
+The detailed route took 1 h 42 min against 58 min for closure-skew-margin. Its pin access alone
+took 2 min 16 s against 1 min 16 s, on a design of about the same size, so part of the
+difference is the machine's speed during the run.
+
+After the swaps, 12 pins still see up to 347 ps of slew, all loads of one net (``net7220``, a
+BUFx8 in SLVT driving 43 loads over 33 × 26 um).
