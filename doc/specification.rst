@@ -624,7 +624,8 @@ The flow builds the tree in these steps:
 
 Hold repair uses the HB4 delay cell, which replaces two to five BUFx2 on a
 path. With the steps above, release-1.0 needed 273 hold buffers at the tree
-and 140 at global route, where the first full pass added 5,864 and 2,644.
+and 140 at global route, where the first full pass added 5,864 and 2,644. With a hold margin of 10 ps
+in place of 5, the run closure-wires-hold added 997 and 148.
 
 The limits that ``make check-clock`` holds the tree to are:
 

@@ -147,6 +147,16 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - 0 in the judged rules
      - 49,940 cells, 6,986 um² cells; static drop 2.25%
 
+   * - `closure-wires-hold <closure-wires-hold.rst>`_
+     - d84f773, a80df49
+     - GDS, views, ECO, whole sign-off run
+     - +4.1 ps (−44.5 ps before the ECO)
+     - 0
+     - −0.8 ps, 2 endpoints
+     - 0 (global); 0 router markers
+     - 0 in the judged rules
+     - 51,036 cells, 7,115 um² cells; static drop 1.15%
+
 ``signoff.csv`` holds the main figures of the latest run with ``--record``, written by
 ``signoff run signoff/ess_slice.toml --record``; the check ``record`` holds later runs within 2% of
 it.
