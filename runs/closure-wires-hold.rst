@@ -122,7 +122,8 @@ The whole sign-off run of ``make signoff`` ran with the pending rows of closure-
 failed on the rows that no longer fail. With the rows of this run (commit a80df49), ``signoff
 run signoff/ess_slice.toml --record`` on the same build gave::
 
-    VERDICT
+    SIGNOFF OPEN ess_slice (not signed off): 26 passed; open: slack, electrical; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record
 
 Every project check passed on this run: floorplan and chains, scan shift, unknown outputs after
 reset, SLVT share, gated flops, power ratios and the clock tree.
