@@ -806,7 +806,10 @@ against its own extraction, which keeps every wire. LVT cells on failing
 setup paths, unless they lie on a path with less than 5 ps of hold slack, and
 the drivers of pins over the slew limit move to SLVT. Cells on failing hold
 paths at SS or FF move one flavour slower (SLVT to LVT, LVT buffers to RVT)
-where 10 ps of setup slack remain.
+where 10 ps of setup slack remain. Where a hold path has no such cell, as
+where a flop drives the next scan input directly, the clock buffer of its
+launching flop moves one flavour slower, if the hold misses shrink and setup
+stays met.
 
 Known limitations
 =================

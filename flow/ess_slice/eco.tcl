@@ -182,6 +182,40 @@ for {set pass 0} {$pass < 10} {incr pass} {
     incr slower $count
     if {$count == 0} break
 }
+# HOLD AT THE LAUNCH CLOCK
+# A hold path that still fails has no data cell left to slow, as where a flop drives the next scan
+# input directly. The buffer that clocks its launching flop moves one flavour slower, and the swap is
+# undone unless the hold misses shrink while setup stays met.
+proc clock_driver {path_end} {
+    foreach pin [[$path_end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            return [[[$iterm getNet] getFirstOutput] getInst]
+        }
+    }
+    return NULL
+}
+
+set drivers {}
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set driver [clock_driver $path_end]
+    if {$driver ne "NULL" && $driver ni $drivers} {
+        lappend drivers $driver
+    }
+}
+set clock_swaps 0
+foreach driver $drivers {
+    set hold_before [sta::total_negative_slack_cmd min]
+    set setup_before [expr {min(0.0, [sta::worst_slack -max])}]
+    set old [flavour $driver]
+    if {![swap_flavour $driver [dict get {SL L L R R R} $old]]} continue
+    if {[sta::total_negative_slack_cmd min] > $hold_before && [sta::worst_slack -max] >= $setup_before} {
+        incr clock_swaps
+    } else {
+        swap_flavour $driver $old
+    }
+}
+puts "eco: [llength $drivers] launch clock buffers tried, $clock_swaps one flavour slower"
 puts "eco: $faster cells to SLVT, $slower one flavour slower"
 set_case_analysis 0 [get_ports scan_en]
 write_timing_summary [report_file eco_repair_timing.txt]
