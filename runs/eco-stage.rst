@@ -107,3 +107,15 @@ The 9 setup endpoints left are decode paths with every cell already SLVT. The ho
 flop's output wired straight to the next scan input, so its only cell is the launching flop, and
 RVT flops have no view in the flow's sessions. The stage is therefore a finishing step after a
 route that nearly meets timing, not a cure for a large miss.
+
+In the runs closure-skew-margin and closure-wires-hold the stage took setup from −38.1 ps
+(24 endpoints) to +7.1 ps with 117 swaps, and from −44.5 ps (35 endpoints) to +4.1 ps with 178,
+in one pass each. Their hold misses were flops wired straight to the next scan input, which the
+swaps could not reach. The stage now also moves the clock buffer of such a path's launching flop
+one flavour slower, and keeps the swap only if the hold misses shrink and setup stays met. On the
+routed database of closure-wires-hold, two leaf buffers went from LVT to RVT and hold went from
+−0.8 ps on 2 endpoints to +2.0 ps at SS and FF, with setup unchanged at +4.1 ps.
+
+What the stage still cannot do is add a cell or a wire: a net with too much load for its driver,
+such as the 12 slew pins of closure-wires-hold, needs the reroute that the first two attempts
+did not finish.
