@@ -555,7 +555,6 @@ These items of the sign-off of release-1.0 are open and matter at the top:
 The flow after release-1.0 closes the setup miss with an earlier clock for the
 lanes' state registers, margins at global route and an ECO stage of
 threshold-voltage swaps, and fixes the scan-output port buffers. Its latest
-whole run (closure-wires-hold, see *Runs*) meets setup at every corner and
-leaves hold 0.8 ps short at FF on two scan steps inside the block and 12 slew
-pins on one internal net. It is not a release, and these notes keep
-release-1.0's figures.
+whole run (closure-wires-hold, see *Runs*) meets setup and hold at every
+corner and leaves 12 slew pins on one internal net. It is not a release, and
+these notes keep release-1.0's figures.

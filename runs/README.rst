@@ -148,11 +148,11 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - 49,940 cells, 6,986 um² cells; static drop 2.25%
 
    * - `closure-wires-hold <closure-wires-hold.rst>`_
-     - d84f773, a80df49
+     - d84f773, a8f1e37
      - GDS, views, ECO, whole sign-off run
      - +4.1 ps (−44.5 ps before the ECO)
      - 0
-     - −0.8 ps, 2 endpoints
+     - +2.0 ps (−0.8 ps before the launch-clock swap)
      - 0 (global); 0 router markers
      - 0 in the judged rules
      - 51,036 cells, 7,115 um² cells; static drop 1.15%

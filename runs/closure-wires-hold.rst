@@ -6,7 +6,9 @@ This run carries the fixes that the misses of closure-skew-margin called for. It
 fresh clone with release-1.0's synthesis output copied in (same RTL and script, so synthesis did
 not run again): ``make route NUM_THREADS=10`` at commit d84f773, then ``make signoff
 NUM_THREADS=14 SIGNOFF_ARGS=--record`` at 8270442, which differs from d84f773 only in the ECO
-script (hold at both corners) and documents.
+script (hold at both corners) and documents. The ECO stage then gained the launch-clock swap for
+hold (commit 7ed05e9), and ``make signoff`` ran again on the same routed database from the ECO
+stage on (no stage before it ran again).
 
 Fixes
 =====
@@ -62,6 +64,11 @@ Stages
      - 0
      - −0.8 ps, 2 endpoints
      - 178 cells to SLVT for setup, 1 for slew
+   * - ECO with the launch-clock swap
+     - +4.1 ps
+     - 0
+     - +2.0 ps
+     - as above, and 2 leaf clock buffers LVT to RVT
 
 The detailed route took 1 h 42 min against 58 min for closure-skew-margin. Its pin access alone
 took 2 min 16 s against 1 min 16 s, on a design of about the same size, so part of the
@@ -84,7 +91,8 @@ Sign-off
      - +4.1 ps at SS
    * - hold
      - −17.0 ps at SS, −11.6 ps at FF, 1 endpoint
-     - −0.8 ps at FF, 2 endpoints (SS +21.0 ps, TT +9.9 ps)
+     - −0.8 ps at FF, 2 endpoints (SS +21.0 ps, TT +9.9 ps); with the launch-clock swap
+       +2.0 ps at FF, +13.7 ps at TT, +21.0 ps at SS
    * - slew
      - 17 pins, 355.2 ps at SS
      - 12 pins of one net, 337.8 ps at SS, 347.1 ps at FF
@@ -113,16 +121,24 @@ Sign-off
      - 49,940, 6,986 um², 567,761 um
      - 51,036, 7,115 um², 567,157 um
 
-The hold misses are scan steps from ``lattice_macro_address[26]`` and one other flop straight to
-the next flop's scan input, with no cell between them that the ECO stage could slow. Global route
-read them above +9.8 ps. The slew misses are the loads of ``net7220``, a BUFx8 already in SLVT
-with 43 loads over 33 × 26 um. Both need new wires: a hold buffer, and a split of the load.
+Before the launch-clock swap, the hold misses were scan steps from ``lattice_macro_address[26]``
+and one other flop straight to the next flop's scan input, with no cell between them that the
+ECO stage could slow. Global route had read them above +9.8 ps. Moving the leaf buffers that
+clock the two launching flops from LVT to RVT met them. The slew misses are the loads of
+``net7220``, a BUFx8 already in SLVT with 43 loads over 33 × 26 um. Its load must be split,
+which needs new wires.
 
-The whole sign-off run of ``make signoff`` ran with the pending rows of closure-skew-margin and
-failed on the rows that no longer fail. With the rows of this run (commit a80df49), ``signoff
-run signoff/ess_slice.toml --record`` on the same build gave::
+Each ``make signoff`` ran with the pending rows of the run before, and failed on rows that no
+longer failed, so the rows were brought up to date and ``signoff run signoff/ess_slice.toml
+--record`` was repeated on the same build. Before the launch-clock swap, with the rows of commit
+a80df49, it gave::
 
     SIGNOFF OPEN ess_slice (not signed off): 26 passed; open: slack, electrical; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record
+
+With the launch-clock swap and the rows of commit a8f1e37::
+
+    SIGNOFF OPEN ess_slice (not signed off): 27 passed; open: electrical; not applicable:
     frozen, antenna, rebuilt, levels, faults, record
 
 Every project check passed on this run: floorplan and chains, scan shift, unknown outputs after

@@ -12,9 +12,9 @@ ess_slice,core_area_um2,28057.6
 ess_slice,die_area_um2,29529.8
 ess_slice,excepted_endpoints,0
 ess_slice,exceptions,2
-ess_slice,hold_slack_ns,-0.000819
+ess_slice,hold_slack_ns,0.002008
 ess_slice,period_ns,0.94118
-ess_slice,power_mw,51.009
+ess_slice,power_mw,51.0082
 ess_slice,setup_slack_ns,0.004061
 ess_slice,synth_cells,45835
 ess_slice,timed_endpoints,33470
