@@ -1,6 +1,6 @@
-====================
+=====================
 Closure: skew, margin
-====================
+=====================
 
 This run took the release-1.0 flow with three changes aimed at the level-select decode, and the
 ECO stage of flavour swaps. It was made in a fresh clone with the synthesis output of

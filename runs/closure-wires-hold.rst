@@ -1,6 +1,6 @@
-===================
+====================
 Closure: wires, hold
-===================
+====================
 
 This run carries the fixes that the misses of closure-skew-margin called for. It was made in a
 fresh clone with release-1.0's synthesis output copied in (same RTL and script, so synthesis did
