@@ -144,6 +144,10 @@ With the launch-clock swap and the rows of commit a8f1e37::
 Every project check passed on this run: floorplan and chains, scan shift, unknown outputs after
 reset, SLVT share, gated flops, power ratios and the clock tree.
 
+The picture was drawn from the final database before the launch-clock swap. The swap changed
+the flavour of two buffers and the fill placement beside them, not the geometry of any cell or
+wire.
+
 .. image:: closure-wires-hold-layout.png
 
 Congestion of the global route after repair:
