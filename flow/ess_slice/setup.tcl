@@ -75,6 +75,10 @@ set route_cap_scale 1.08
 # The pass-through inputs run about 200 um from the north pins to their flops, and one BUFx2 at the pin
 # gave 355 ps of slew there after routing, where global route had read none over the limit.
 set max_wire_length 120              ;# um, longest wire that repair leaves unbuffered
+# In closure-wires-hold every load of more than 24 that global route estimated had its slew read up to
+# 1.5 times higher from the extraction (net7220: 230 ps estimated, 347 ps extracted at 43 loads), against
+# a median of 0.96 below 16 loads. Repair splits such nets, so the 20% slew margin covers the rest.
+set max_fanout 24                    ;# loads a signal net may drive after repair
 set clock_layers M4-M7
 
 # PLACEMENT

@@ -25,6 +25,7 @@ proc setup_timing {} {
     read_sdc $::func_sdc
     unset_case_analysis [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]
+    set_max_fanout $::max_fanout [current_design]
     set_parasitics_model
 }
 
