@@ -28,10 +28,11 @@ global_route -end_incremental -congestion_report_file [report_file groute_conges
 
 # SETUP AFTER HOLD
 # Hold buffers and the reroute around them cost some setup paths their margin, so setup and slew are
-# repaired once more on the new routes.
+# repaired once more on the new routes. That repair removes no buffer, because a hold buffer that it
+# removed left u_control.block_count[2] 4.6 ps short of hold at FF.
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file groute_congestion_final.rpt]
