@@ -24,7 +24,11 @@ write_sdc $build_dir/final.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+# The SPEF is read once for each corner, as in the ECO stage, where a single read left hold at FF short
+# of sign-off's.
+foreach corner [dict keys $corner_libs] {
+    read_spef -corner $corner $build_dir/final.spef
+}
 
 # REPORTS
 set_case_analysis 0 [get_ports scan_en]
