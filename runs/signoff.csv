@@ -7,15 +7,15 @@ ess_slice,bench_half_from_ns,39014.3
 ess_slice,bench_half_to_ns,41665.1
 ess_slice,bench_idle_from_ns,3763.29
 ess_slice,bench_idle_to_ns,6589.29
-ess_slice,cell_area_um2,7114.53
+ess_slice,cell_area_um2,7046.57
 ess_slice,core_area_um2,28057.6
 ess_slice,die_area_um2,29529.8
 ess_slice,excepted_endpoints,0
 ess_slice,exceptions,2
-ess_slice,hold_slack_ns,0.002008
+ess_slice,hold_slack_ns,0.005934
 ess_slice,period_ns,0.94118
-ess_slice,power_mw,51.0082
-ess_slice,setup_slack_ns,0.004061
+ess_slice,power_mw,50.9206
+ess_slice,setup_slack_ns,0.008103
 ess_slice,synth_cells,45835
 ess_slice,timed_endpoints,33470
-ess_slice,wire_length_um,567157
+ess_slice,wire_length_um,545820
