@@ -554,7 +554,7 @@ These items of the sign-off of release-1.0 are open and matter at the top:
 
 The flow after release-1.0 closes the setup miss with an earlier clock for the
 lanes' state registers, margins at global route and an ECO stage of
-threshold-voltage swaps, and fixes the scan-output port buffers. Its latest
-whole run (closure-wires-hold, see *Runs*) meets setup and hold at every
-corner and leaves 12 slew pins on one internal net. It is not a release, and
-these notes keep release-1.0's figures.
+threshold-voltage swaps, and fixes the scan-output port buffers; a fanout
+limit in repair then fixed the last slew miss. Its latest whole run
+(closure-fanout, see *Runs*) gave SIGNOFF PASS. It is not a release, and these
+notes keep release-1.0's figures and views.

@@ -625,7 +625,7 @@ The flow builds the tree in these steps:
 Hold repair uses the HB4 delay cell, which replaces two to five BUFx2 on a
 path. With the steps above, release-1.0 needed 273 hold buffers at the tree
 and 140 at global route, where the first full pass added 5,864 and 2,644. With a hold margin of 10 ps
-in place of 5, the run closure-wires-hold added 997 and 148.
+in place of 5, the run closure-wires-hold added 997 and 148, and closure-fanout 1,055 and 89.
 
 The limits that ``make check-clock`` holds the tree to are:
 
@@ -801,8 +801,19 @@ hold came out 13 ps below the estimate, and the pass-through inputs, 200 um
 behind one BUFx2 each, reached 355 ps of slew where global route read none
 over the limit.
 
-The ECO stage then swaps threshold-voltage flavours on the routed database
-against its own extraction, which keeps every wire. LVT cells on failing
+Repair also splits every signal net of more than 24 loads, a limit of the
+flow only (the constraints set none). In closure-wires-hold the extraction
+read the slew of such nets up to 1.5 times the global-route estimate, and one
+net of 43 loads reached 347 ps against 320. The setup repair that follows
+hold repair at global route removes no buffer, since one such removal undid a
+hold buffer.
+
+The ECO stage then works on the routed database against its own extraction.
+It reads the constraints after the SPEF, so the port budgets count from the
+same register as in sign-off. A net over a slew or capacitance limit is
+repaired by the resizer with new or larger cells, which alone are legalized,
+and the nets on their pins are routed again before a second extraction. Then
+it swaps threshold-voltage flavours, which keeps every wire. LVT cells on failing
 setup paths, unless they lie on a path with less than 5 ps of hold slack, and
 the drivers of pins over the slew limit move to SLVT. Cells on failing hold
 paths at SS or FF move one flavour slower (SLVT to LVT, LVT buffers to RVT)

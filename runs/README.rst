@@ -156,6 +156,15 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - 0 (global); 0 router markers
      - 0 in the judged rules
      - 51,036 cells, 7,115 um² cells; static drop 1.15%
+   * - `closure-fanout <closure-fanout.rst>`_
+     - 06b5584, 5176d77
+     - GDS, views, ECO, whole sign-off run: SIGNOFF PASS
+     - +8.1 ps (−32.7 ps before the ECO)
+     - 0
+     - +5.9 ps (−0.9 ps in the first sign-off run, before the constraints were read after the SPEF)
+     - 0 (global); 0 router markers
+     - 0 in the judged rules
+     - 50,829 cells, 7,047 um² cells; static drop 1.18%
 
 ``signoff.csv`` holds the main figures of the latest run with ``--record``, written by
 ``signoff run signoff/ess_slice.toml --record``; the check ``record`` holds later runs within 2% of

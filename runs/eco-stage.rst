@@ -5,7 +5,8 @@ ECO stage
 The ECO stage (``make eco``) repairs the routed database on its own extracted parasitics. The
 first two attempts resized and buffered cells and rerouted the nets they touched, and neither
 finished. The third swaps threshold-voltage flavours only, which keeps every wire, and the final
-stage takes its database from it by default.
+stage takes its database from it by default. A fourth part, ahead of the swaps, buffers the nets
+that are over a slew or capacitance limit and routes them again.
 
 First attempt
 =============
@@ -116,6 +117,41 @@ one flavour slower, and keeps the swap only if the hold misses shrink and setup 
 routed database of closure-wires-hold, two leaf buffers went from LVT to RVT and hold went from
 −0.8 ps on 2 endpoints to +2.0 ps at SS and FF, with setup unchanged at +4.1 ps.
 
-What the stage still cannot do is add a cell or a wire: a net with too much load for its driver,
-such as the 12 slew pins of closure-wires-hold, needs the reroute that the first two attempts
-did not finish.
+The swaps cannot add a cell or a wire: a net with too much load for its driver, such as the 12
+slew pins of closure-wires-hold, needs a new cell and a reroute. The flow now keeps such nets
+from arising (a fanout limit of 24 in repair, record closure-fanout), and the fourth part below
+handles any that still do.
+
+Constraints after the extraction
+================================
+
+In closure-fanout the stage read the constraints before its SPEF, so the port budgets, which
+count from the register whose clock arrives nearest the mean, took that register from unextracted
+wires. Sign-off, which reads the constraints with the SPEF in, took another, and found
+``scan_in[4]`` 0.86 ps short of hold at FF where the stage had read +5.9 ps. The stage now reads
+the constraints after the SPEF, and again after a second extraction with the port delays taken
+off first. On the same routed database it then read the miss (−0.2 ps in its view), moved two
+cells of the path one flavour slower, and sign-off passed.
+
+Fourth part: new cells for drive
+================================
+
+After the first extraction the stage lists the nets with a pin over its slew or capacitance
+limit and has the resizer repair each one (``rsz::repair_net_cmd``, with the flow's fanout limit
+and a 5% margin), which may buffer it or size its driver. Every other cell is locked, so
+legalization moves only the new and resized cells. The nets on their pins lose their wires, the
+incremental global route gives them guides, and the detailed router runs with the same settings
+as the route stage. The stage counts the untouched nets whose wires the router changed (by the
+length and number of entries of each wire), fails if the router leaves a marker, then places the
+fill, saves ``eco_drive.odb``, extracts again and reads the constraints again before the swaps.
+
+On closure-fanout no net was over a limit and the part did nothing.
+
+A trial on a copy of closure-wires-hold's routed database (``build/ecodev``, 4 threads) found one
+net, ``net7220``. The resizer put 2 buffers into it; legalization moved the 2 cells by at most
+0.6 um, and 3 nets lost their wires. All of that took under 2 minutes. The detailed router then
+worked over the whole die, not only round the 3 nets: its first pass took 35 minutes (2 h 7 min
+of processor time, against 3 h 7 min for the first pass of the full route) and 23 GB, and ended
+with 600 markers. The guides of the full route stay in the database, and the second attempt found
+that the router rips up every regular net with guides in its first passes, which fits this cost.
+
