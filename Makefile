@@ -137,8 +137,9 @@ PLATFORM  := $(FLOW_HOME)/platforms/asap7
 CELL_GDS  := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds,$(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds,$(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
 LEFS      := $(PLATFORM)/lef/asap7_tech_1x_201209.lef,$(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef,$(PLATFORM)/lef/fakeram_256x128.lef,$(PLATFORM)/lef/fakeram_256x64.lef
 
-# The ECO stage swaps threshold-voltage flavours on the routed database, timed with its extraction, and
-# keeps every wire. ECO_SCRIPT may name a script of edits that runs first.
+# The ECO stage repairs the routed database against its own extraction: it buffers nets over a slew or
+# capacitance limit and routes them again, then swaps threshold-voltage flavours, which keeps every wire.
+# ECO_SCRIPT may name a script of edits that runs before the swaps.
 eco: $(BUILD)/eco.odb
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.stamp
 	$(OPENROAD) flow/$(DESIGN)/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -n 20 $(BUILD)/logs/eco.log; exit 1; }
