@@ -154,4 +154,9 @@ worked over the whole die, not only round the 3 nets: its first pass took 35 min
 of processor time, against 3 h 7 min for the first pass of the full route) and 23 GB, and ended
 with 600 markers. The guides of the full route stay in the database, and the second attempt found
 that the router rips up every regular net with guides in its first passes, which fits this cost.
+The second pass, 25 minutes in and 70% through, stood at 557 markers when the trial was stopped to
+free memory for the confirming run of closure-fanout. The part works up to the router, but on a
+design of this size each router pass costs about half an hour on 4 threads, so it is a fallback
+for a few nets, not a way to close many misses. The trial did not reach the count of changed
+untouched nets or the second extraction, so neither has been seen on a real case yet.
 
