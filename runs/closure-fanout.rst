@@ -196,6 +196,20 @@ reset, SLVT share, gated flops, power ratios and the clock tree. The worst slew,
 The ECO stage's drive repair with new cells (runs/eco-stage.rst) found no net over a limit here
 and did nothing.
 
+Confirming run from a clean checkout
+====================================
+
+``make signoff NUM_THREADS=10`` ran once more in a fresh clone of commit 5176d77 with an empty
+build folder, so every stage from synthesis on ran again (2 h 1 min, of which detailed
+routing took 1 h 10 min and 23.4 GB), and without ``--record``, so the check ``record`` compared
+its figures with ``runs/signoff.csv`` of the run above::
+
+    SIGNOFF PASS ess_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The synthesis netlist was identical to the one copied into the run above (same checksum), the
+router took the same marker counts pass by pass, and every figure of the sign-off report was the
+same except the RTL simulation's time. The project's checks passed again.
+
 .. image:: closure-fanout-layout.png
 
 Congestion of the global route after repair:
