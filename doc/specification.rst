@@ -812,7 +812,8 @@ The ECO stage then works on the routed database against its own extraction.
 It reads the constraints after the SPEF, so the port budgets count from the
 same register as in sign-off. A net over a slew or capacitance limit is
 repaired by the resizer with new or larger cells, which alone are legalized,
-and the nets on their pins are routed again before a second extraction. Then
+and the nets on their pins are routed again before a second extraction (a
+part that has not yet finished on a real case; see the ECO stage record). Then
 it swaps threshold-voltage flavours, which keeps every wire. LVT cells on failing
 setup paths, unless they lie on a path with less than 5 ps of hold slack, and
 the drivers of pins over the slew limit move to SLVT. Cells on failing hold
