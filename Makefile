@@ -167,7 +167,8 @@ include scripts/views.mk
 # runs even when one fails, and the target fails if any did.
 OWN_CHECKS := check-floorplan check-xprop check-vt check-gating check-scan check-power check-clock power-reports
 
-# A release run passes SIGNOFF_ARGS=--record, which writes the run's figures to runs/signoff.csv.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. A release run passes SIGNOFF_ARGS=--release,
+# which applies the release bars and compares the figures with runs/signoff.csv; the two do not go together.
 SIGNOFF_ARGS ?=
 
 signoff: views
