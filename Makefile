@@ -109,6 +109,7 @@ check-floorplan-outline-bad: $(BUILD)/place.odb
 
 include scripts/checks.mk
 include scripts/power.mk
+include eco/status-lanes/eco.mk
 
 # CONTINUOUS INTEGRATION
 # Each signoff run has its own folder, since a run empties the folder it writes to.

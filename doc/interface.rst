@@ -320,7 +320,8 @@ reset by ``aresetn``.
      - RO
      - core
      - [0] running (a group in flight), [1] primed, [2] input_empty (packer,
-       FIFO and staging), [3] staging_full, [24:16] FIFO level 0 to 256
+       FIFO and staging), [3] staging_full, [5:4] group_lanes (from
+       release 1.2), [24:16] FIFO level 0 to 256
      - 0x0000_0004, primed sets when priming ends
    * - 0x010
      - ``ERRORS``
@@ -484,6 +485,15 @@ and the input is flushed.
      - refused (SLVERR)
    * - ``LATTICE_ADDR``, ``LATTICE_DATA0`` to ``LATTICE_DATA3``
      - accepted, no effect on the engine
+
+``STATUS.group_lanes`` gives the lane enables of the group in flight (bit 4
+is lane 0). It takes a group's enables in the cycle the group starts and keeps
+them until the next group starts or the engine stops, and it reads 0 whenever
+``STATUS.running`` reads 0. A group always has a lane enabled, so the field is
+non-zero exactly while running is set. After a ``CTRL`` lane_enable write,
+firmware sees the new enables in the field once the first group whose fill
+started after the write is in flight. The field exists from release 1.2 and
+reads 0 in earlier releases.
 
 With both lane enables clear no fill starts and no settings are sampled. A
 group already staged still starts and runs with its own sampled enables. The
