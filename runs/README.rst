@@ -165,6 +165,15 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - 0 (global); 0 router markers
      - 0 in the judged rules
      - 50,829 cells, 7,047 um² cells; static drop 1.18%
+   * - `release-1.1 <release-1.1.rst>`_
+     - cbd1798
+     - make signoff with --release from an empty build folder: SIGNOFF PASS
+     - +8.1 ps
+     - 0
+     - +5.9 ps
+     - 0 (global); 0 router markers
+     - 0 in the judged rules
+     - 50,829 cells, 7,047 um² cells; static drop 1.18%
 
 ``signoff.csv`` holds the main figures of the latest run with ``--record``, written by
 ``signoff run signoff/ess_slice.toml --record``; the check ``record`` holds later runs within 2% of
