@@ -9,16 +9,29 @@ northern neighbour through one register stage to its southern neighbour. We
 hand it over as a hard macro. Its ports and registers are specified in
 *ess_slice interface*.
 
-Every figure in these notes comes from the final database of the run
-release-1.0 (see *Runs*), either from that run's sign-off or from the
-readback of its views by ``make check-views``. Figures that rest on the SRAMs'
-typical-only views are marked as estimates.
+Release 1.1 is commit cbd1798. Its RTL, testbench, constraints and flow stages
+are those of the run closure-fanout (see *Closure: fanout*). The release run,
+release-1.1 (see *Runs* and *Release 1.1*), was ``make signoff NUM_THREADS=10
+SIGNOFF_ARGS=--release`` in a clean clone with an empty build folder, so every
+stage from synthesis on ran again. Its sign-off applied the release bars and
+compared every recorded figure with ``runs/signoff.csv`` of closure-fanout
+(the check ``record``), and gave::
+
+    SIGNOFF PASS ess_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks passed in the same run.
+
+Every figure of the block in these notes comes from the final database of
+release-1.1, either from its sign-off report, from the readback of its views
+by ``make check-views``, from its power reports, from the project's own checks
+in the same run or from an OpenSTA session on its views. Figures that rest on
+the SRAMs' typical-only views are marked as estimates.
 
 Views
 =====
 
-``make views`` writes every view from the final database of the same run into
-``build/ess_slice/views``, and then reads each one back with ``make
+``make views`` writes every view from the final database into
+``build/ess_slice/views`` and then reads each one back with ``make
 check-views``. ``make signoff`` starts with it. The views are not committed,
 and the Makefile rebuilds them.
 
@@ -40,11 +53,11 @@ and the Makefile rebuilds them.
        obstructions over the whole outline on M1 to M9
    * - ``ess_slice.v``
      - netlist
-     - 50,045 cells, without taps, fill and decaps, which have no Liberty
-       view
+     - 50,835 cells including the six macros, without taps, fill and decaps,
+       which have no Liberty view
    * - ``ess_slice_pg.v``
      - netlist with supplies
-     - 138,767 instances with taps, fill and decaps, and every supply pin on
+     - 139,228 instances with taps, fill and decaps, and every supply pin on
        ``VDD`` or ``VSS``, for LVS
    * - ``ess_slice.spef``
      - parasitics
@@ -71,31 +84,45 @@ The readback uses the tool that consumes each view at the next level:
   one at SS, the shift one at FF). It then reads each timing model in a
   one-instance top and compares it with flat timing.
 
-``make check-views-bad`` runs the readback on a copy with three faults (no FF
-model, the SS model cut off halfway, and the flow's own functional SDC, which
-sources the sign-off tool's procedures). It passes only when the readback
-fails on all three.
+The readback writes its log to ``build/ess_slice/logs/check_views.log`` and
+its comparison files to ``build/ess_slice/checks/views``. ``make
+check-views-bad`` runs it on a copy with three faults (no FF model, the SS
+model cut off halfway, and the flow's own functional SDC, which sources the
+sign-off tool's procedures) and passes only when the readback fails on all
+three. That target is not part of ``make signoff`` and was not run in
+release-1.1.
 
-.. list-table:: Readback of the views of release-1.0
+.. list-table:: Readback of the views of release-1.1
    :header-rows: 1
    :widths: 30 70
 
    * - Reader
      - Result
+   * - files
+     - 9 views, and each SDC (2,494 lines) sources or loads no other file
    * - abstract
-     - 188.244 × 156.870 um, 824 pins, all matching the netlist's ports
+     - 188.244 × 156.870 um, 824 pins matching the netlist's ports, none off
+       its side or layer, 17 straps each of ``VDD`` and ``VSS`` on M9
+   * - pass-through
+     - 321 pins from x = 78.780 to 109.500 um, each layer at 0.192 um, none
+       off the pitch, every north pin above its south pin
    * - netlist with supplies
-     - 138,767 instances, no supply pin off ``VDD`` or ``VSS``
+     - 139,228 instances, no supply pin off ``VDD`` or ``VSS``
    * - GDS
-     - one top cell, 144 cells, 822 signal labels matching the abstract's pins
+     - one top cell with the abstract's outline, 156 cells, the six macros
+       placed and empty, 822 signal labels matching the abstract's pins
    * - netlist and SPEF
-     - 50,045 cells, 50,737 nets, every driver with a load annotated
+     - 50,835 cells, 51,437 nets, every driver with a load annotated
    * - functional SDC at SS
-     - worst setup slack −93.8 ps, no unconstrained endpoint
+     - worst setup slack 8.1 ps, worst hold slack 24.5 ps, no unconstrained
+       endpoint
    * - shift SDC at FF
-     - worst hold slack 11.2 ps, 10,848 endpoints untimed in OpenSTA (see Scan)
+     - worst hold slack 6.9 ps, 10,848 endpoints untimed in OpenSTA (see
+       Scan)
    * - timing models
-     - 425 setup and 425 hold arcs, 378 clock-to-output arcs at each corner
+     - 425 setup, 425 hold and 378 clock-to-output arcs and 822 signal ports
+       at each corner, within 0.5 ps (SS) and 0.6 ps (FF) of flat timing at
+       nominal delays
 
 Clocks
 ======
@@ -110,9 +137,9 @@ carry the same tester clock of up to 100 MHz, in phase.
 
 Every port is launched or captured on the rising edge of its clock by a
 register behind the block's clock tree. The port budgets count from the mean
-clock arrival at the block's registers, not from the clock pin, so a
-neighbour's port registers are in phase with this block when they are
-clocked about one insertion delay after the edge at the block's ``clk`` pin.
+clock arrival at the block's port registers, not from the clock pin, so a
+neighbour's port registers are in phase with this block when they are clocked
+about one insertion delay after the edge at the block's ``clk`` pin.
 
 .. list-table:: Clock of each port
    :header-rows: 1
@@ -131,7 +158,7 @@ clocked about one insertion delay after the edge at the block's ``clk`` pin.
      - ``clk``
      - shift, held idle in functional mode
 
-.. list-table:: Clock insertion, release-1.0
+.. list-table:: Clock insertion, release-1.1
    :header-rows: 1
    :widths: 52 24 24
 
@@ -139,26 +166,34 @@ clocked about one insertion delay after the edge at the block's ``clk`` pin.
      - SS
      - FF
    * - mean port-register arrival, ``clk`` (sign-off)
-     - 310 ps
-     - 184 ps
+     - 299 ps
+     - 177 ps
    * - mean port-register arrival, ``aclk`` (sign-off)
-     - 322 ps
-     - 189 ps
+     - 321 ps
+     - 188 ps
+   * - largest port-register offset from that mean, ``clk`` (sign-off)
+     - 23.7 ps
+     - 19.1 ps
+   * - largest port-register offset from that mean, ``aclk`` (sign-off)
+     - 20.2 ps
+     - 13.7 ps
    * - ``clk`` insertion in the model, rising, earliest to latest
-     - 164 to 316 ps
-     - 108 to 206 ps
+     - 159 to 299 ps
+     - 104 to 195 ps
    * - ``aclk`` insertion in the model, rising, earliest to latest
-     - 289 to 325 ps
-     - 169 to 193 ps
+     - 289 to 327 ps
+     - 169 to 194 ps
    * - ``clk`` pin capacitance
-     - 18.2 fF
-     - 18.9 fF
+     - 18.8 fF
+     - 19.5 fF
    * - ``aclk`` pin capacitance
+     - 2.0 fF
      - 2.1 fF
-     - 2.2 fF
 
-The earliest ``clk`` arrival is at the SRAMs, which are clocked from an early
-tap of the tree (see *ess_slice specification*, Clocking).
+Sign-off allows the port registers of ``clk`` 47.1 ps from their mean (5% of
+the period) and those of ``aclk`` 94.1 ps. The earliest ``clk`` arrival is at
+the SRAMs, which are clocked from an early tap of the tree (see *ess_slice
+specification*, Clocking).
 
 Constraints and port budgets
 ============================
@@ -216,9 +251,9 @@ SRAM macros).
 
 In shift both clocks have a 10 ns period, and every budget is 40% of it. The
 delays count from the clock arrival at one register near the mean of its
-clock, named as the reference pin in each SDC:
+clock's port registers, named as the reference pin in each SDC:
 
-.. list-table::
+.. list-table:: Reference pins, release-1.1
    :header-rows: 1
    :widths: 16 42 42
 
@@ -226,11 +261,16 @@ clock, named as the reference pin in each SDC:
      - Functional
      - Shift
    * - ``core_clk``
-     - ``g_lane[1].u_lane.dec_index[89]_reg/CLK``
-     - ``index_write_reg/CLK``
+     - ``g_lane[1].u_lane.sel_count2[6]_reg/CLK``
+     - ``u_index_buffer.read_lane_stage2_reg/CLK``
    * - ``axi_clk``
-     - ``s_axi_rdata[4]_reg/CLK``
-     - ``u_control.waiting_reg/CLK``
+     - ``u_control.g_window_data[0].data[5]_reg/CLK``
+     - ``u_control.bresp_error_reg/CLK``
+
+Each SDC view names one register for all corners, while sign-off picks its
+own register at each corner. In an OpenSTA session with the view's functional
+SDC over the netlist and SPEF, the clock arrivals at the two picks differ by
+at most 0.8 ps at SS and at FF.
 
 Timing models
 =============
@@ -244,125 +284,204 @@ clock OpenSTA takes the block's insertion out of every arc.
 ``write_timing_model`` in our OpenROAD leaves out the block's derates, and it
 gives one clock-to-output table for both the earliest and the latest arrival.
 The top's cell derates scale the clock-to-output arcs like any cell. They do
-not reach the setup and hold arcs, which are checks. We compared a few ports
-of each model with flat timing of the netlist and SPEF at the same corner,
-with ideal edges at the clock pins, zero external delays and no uncertainty.
-At nominal delays the two agree within 0.5 ps on setup, hold and the latest
-arrival at both corners, and the readback fails beyond 5 ps. Against flat
-timing with the block's derates the model is optimistic. The differences
-below are the model less flat timing, so a negative one in setup, hold or
-latest arrival and a positive one in earliest arrival are optimistic.
+not reach the setup and hold arcs, which are checks. The readback compares a
+few ports of each model with flat timing of the netlist and SPEF at the same
+corner, with ideal edges at the clock pins, zero external delays and no
+uncertainty, once at nominal delays and once with the block's derates. At
+nominal delays the model and flat timing agree within 0.5 ps at SS and 0.6 ps
+at FF on setup, hold and the latest arrival, and the readback fails beyond
+5 ps. It does not judge the earliest arrival, where the single table sits 13.5
+to 16.0 ps late at SS and 6.7 to 8.1 ps late at FF on the compared outputs.
 
-.. list-table:: Inputs, ps from the edge at the clock pin, release-1.0
+Against flat timing with the block's derates the models are optimistic. In
+the tables below the difference is the model less derated flat timing, so a
+negative one in setup, hold or latest arrival and a positive one in earliest
+arrival are optimistic. Inputs give setup or hold, outputs the latest or
+earliest arrival, all in ps from the edge at the clock pin.
+
+.. list-table:: SS model against flat timing at SS, release-1.1
    :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
+   :widths: 22 14 16 16 14 18
 
    * - Port
-     - setup SS, flat
-     - model
-     - difference
-     - hold FF, flat
+     - Figure
+     - flat, nominal
+     - flat, derated
      - model
      - difference
    * - ``client_data[0]``
-     - −96.1
-     - −114.9
-     - −18.8
-     - 123.5
-     - 112.5
-     - −11.0
+     - setup
+     - −9.2
+     - 15.5
+     - −9.2
+     - −24.7
    * - ``client_valid``
-     - 121.5
-     - 92.6
-     - −28.9
-     - 93.1
-     - 80.4
-     - −12.7
+     - setup
+     - 95.2
+     - 125.3
+     - 95.2
+     - −30.1
    * - ``rst_n``
-     - 32.9
-     - 9.4
-     - −23.5
-     - 83.0
-     - 70.8
-     - −12.2
+     - setup
+     - −45.5
+     - −24.1
+     - −45.5
+     - −21.4
    * - ``sd_in_data[0]``
-     - −106.5
-     - −125.0
-     - −18.5
-     - 119.1
-     - 107.1
-     - −12.0
+     - setup
+     - −124.8
+     - −106.4
+     - −124.8
+     - −18.4
    * - ``s_axi_wdata[0]``
-     - −121.0
-     - −143.2
-     - −22.2
-     - 134.7
-     - 122.0
-     - −12.7
+     - setup
+     - −187.7
+     - −167.7
+     - −187.7
+     - −20.0
    * - ``aresetn``
-     - −101.9
-     - −123.7
-     - −21.8
-     - 129.9
-     - 118.3
-     - −11.6
+     - setup
+     - −122.5
+     - −100.6
+     - −122.5
+     - −21.9
+   * - ``client_ready``
+     - latest
+     - 479.3
+     - 503.2
+     - 478.9
+     - −24.3
+   * - ``label_data[0]``
+     - latest
+     - 476.3
+     - 500.1
+     - 476.0
+     - −24.1
+   * - ``sd_out_data[0]``
+     - latest
+     - 420.6
+     - 441.7
+     - 420.1
+     - −21.6
+   * - ``s_axi_rdata[0]``
+     - latest
+     - 450.4
+     - 473.0
+     - 450.2
+     - −22.8
+   * - ``s_axi_bvalid``
+     - latest
+     - 439.3
+     - 461.3
+     - 439.0
+     - −22.3
 
-.. list-table:: Outputs, ps from the edge at the clock pin, release-1.0
+.. list-table:: FF model against flat timing at FF, release-1.1
    :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
+   :widths: 22 14 16 16 14 18
 
    * - Port
-     - latest SS, flat
+     - Figure
+     - flat, nominal
+     - flat, derated
      - model
      - difference
-     - earliest FF, flat
-     - model
-     - difference
+   * - ``client_data[0]``
+     - hold
+     - 68.6
+     - 82.3
+     - 68.6
+     - −13.7
+   * - ``client_valid``
+     - hold
+     - 88.0
+     - 101.6
+     - 88.0
+     - −13.6
+   * - ``rst_n``
+     - hold
+     - 94.3
+     - 106.3
+     - 94.3
+     - −12.0
+   * - ``sd_in_data[0]``
+     - hold
+     - 105.9
+     - 117.9
+     - 105.9
+     - −12.0
+   * - ``s_axi_wdata[0]``
+     - hold
+     - 142.8
+     - 154.4
+     - 142.8
+     - −11.6
+   * - ``aresetn``
+     - hold
+     - 118.0
+     - 129.9
+     - 118.0
+     - −11.9
    * - ``client_ready``
-     - 547.1
-     - 520.8
-     - −26.3
-     - 267.9
-     - 290.1
-     - +22.2
+     - earliest
+     - 269.4
+     - 256.0
+     - 277.5
+     - +21.5
    * - ``label_data[0]``
-     - 585.8
-     - 557.6
-     - −28.2
-     - 291.8
-     - 314.0
-     - +22.2
+     - earliest
+     - 271.7
+     - 258.1
+     - 279.0
+     - +20.9
    * - ``sd_out_data[0]``
-     - 464.9
-     - 442.2
-     - −22.7
-     - 236.2
-     - 256.5
-     - +20.3
+     - earliest
+     - 235.3
+     - 223.6
+     - 243.3
+     - +19.7
    * - ``s_axi_rdata[0]``
-     - 529.3
-     - 503.8
-     - −25.5
-     - 260.0
-     - 281.6
-     - +21.6
+     - earliest
+     - 247.2
+     - 234.9
+     - 254.8
+     - +19.9
    * - ``s_axi_bvalid``
-     - 517.3
-     - 492.4
-     - −24.9
-     - 252.0
-     - 273.0
-     - +21.0
+     - earliest
+     - 239.3
+     - 227.4
+     - 246.0
+     - +18.6
 
-Over every functional port the derates the models leave out are worth at
-most 28.9 ps of setup and 22.0 ps of hold at the inputs, and 30.5 ps of the
-latest and 29.5 ps of the earliest arrival at the outputs at SS. At FF they
-are worth 17.0, 13.1, 16.9 and 16.4 ps. On the compared ports, a top derate
-of 5% on the block's instance brings the latest arrival within 0.6 ps of flat
-timing, but leaves the earliest arrival at FF 6.5 to 7.7 ps late. Until the
-models carry the derates, the top must keep these margins at the block's
-ports, or time the block flat from its netlist and SPEF, which we recommend
-for the chip's sign-off.
+Over every functional port, the readback also measures what the derates are
+worth, as the change of port slack between nominal and derated flat timing.
+The models leave out at most:
+
+.. list-table:: Derates left out of the models, release-1.1
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Figure
+     - SS
+     - FF
+   * - setup
+     - 30.0 ps (``client_valid``)
+     - 17.6 ps (``client_valid``)
+   * - hold
+     - 24.0 ps (``client_data[17]``)
+     - 14.7 ps (``client_data[17]``)
+   * - latest arrival
+     - 26.4 ps (``s_axi_rdata[30]``)
+     - 14.6 ps (``s_axi_rdata[30]``)
+   * - earliest arrival
+     - 25.5 ps (``s_axi_rdata[30]``)
+     - 14.1 ps (``s_axi_rdata[30]``)
+
+Until the models carry the derates, the top must keep these margins at the
+block's ports. Behind an output the FF model is more optimistic for hold,
+18.6 to 21.5 ps on the compared outputs, because its earliest arrival is also
+late at nominal delays. We recommend timing the block flat from its netlist
+and SPEF for the chip's sign-off.
 
 Resets
 ======
@@ -403,7 +522,7 @@ Pins
 The signal pins are 0.2 um deep from the block's edge. The exact shapes are
 in the abstract.
 
-.. list-table:: Pin map, release-1.0
+.. list-table:: Pin map, release-1.1
    :header-rows: 1
    :widths: 12 42 14 32
 
@@ -432,18 +551,20 @@ in the abstract.
      - x = 78.780 to 109.500 um
 
 Positions are pin centres. The pass-through pins alternate between M5
-(0.024 um wide) and M7 (0.032 um wide) at a nominal pitch of 0.096 um, so
-each layer repeats every 0.192 um. Bit 0 is the westernmost, and
-``sd_in_valid`` sits between bits 159 and 160 at x = 94.140 um, 0.018 um east
-of the block's centre. Every ``sd_out`` pin lies exactly below the ``sd_in``
-pin of the same bit, on the same layer, so slices placed one above the other
-at the same x join their buses by abutment without routing. The pass-through
-registers are placed near the south pins.
+(0.024 um wide) and M7 (0.032 um wide), starting and ending on M5. An M7 pin
+sits 0.084 um east of the M5 pin before it and 0.108 um west of the one after
+it, so the pitch is 0.096 um on average and each layer repeats every
+0.192 um. Bit 0 is the westernmost, and ``sd_in_valid`` sits on M5 between
+bits 159 and 160 at x = 94.140 um, 0.018 um east of the block's centre. Every
+``sd_out`` pin lies exactly below the ``sd_in`` pin of the same bit, on the
+same layer, so slices placed one above the other at the same x join their
+buses by abutment without routing. The pass-through registers are placed
+near the south pins.
 
 Supplies and IR drop
 ====================
 
-.. list-table:: Supply pins, release-1.0
+.. list-table:: Supply pins, release-1.1
    :header-rows: 1
    :widths: 12 20 68
 
@@ -460,24 +581,67 @@ Supplies and IR drop
 The straps run from y = 2.151 to 154.719 um. Under them the grid has straps
 on M7, and its M8 straps repeat every 10.8 um like those on M9. The abstract
 obstructs M1 to M9 over the whole block, so the top routes nothing across it
-and joins the straps from above through V9, or places bumps on them. We
-have not yet built a top that does this.
+and joins the straps from above through V9, or places bumps on them. We have
+not yet built a top that does this.
 
-The static drop at the workload's power at TT, fed ideally over the block's
-own M9 straps, is 0.89% (6.2 mV) on ``VDD`` and 0.95% (6.6 mV) on ``VSS``.
-Both are estimates, because the SRAMs count at 2.5 mW (lattice) and 1.5 mW
-(buffer) each. The requirement is 2% of the supply on each rail. Inside a
-hierarchy that 2% covers every level from the bumps to the cells, so the chip
-must give the block a share of it and keep the rest for its own grid. The
-block draws 50.84 mW in the workload at TT, of which 32.43 mW is the SRAMs'
-(an estimate).
+The requirement is a static drop of at most 2% of the supply on each rail
+(14 mV at 0.7 V), from the bumps to the cells. Sign-off feeds the block
+ideally over its own M9 straps and reads the drop at TT with the workload's
+power.
+
+.. list-table:: Static IR drop at TT, release-1.1
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Worst drop in the block
+     - Where (x, y in um)
+     - Left for the chip's grid
+   * - ``VDD``
+     - 1.13% (7.89 mV)
+     - 79.461, 154.170
+     - 0.87% (6.1 mV)
+   * - ``VSS``
+     - 1.18% (8.23 mV)
+     - 108.675, 154.440
+     - 0.82% (5.8 mV)
+
+Both drops are estimates, because the SRAMs' power rests on their typical
+view, and for this analysis each lattice macro counts 2.5 mW and each buffer
+macro 1.5 mW on top of their Liberty power. The chip's grid from the bumps
+to the block's M9 straps must stay within the last column. The worst points
+lie near the north ends of the straps.
+
+Sign-off puts the block at 50.92 mW in the workload at TT, 31.85 mW of it in
+the macros with the added 13 mW (an estimate). The power reports of the same
+run (``build/power_reports``) split the power into parts, with activity from
+the project's own netlist simulation of the same tests. They leave out the
+added 13 mW and their activity differs from sign-off's, so their sum
+(34.80 mW) is lower than the sign-off figure.
+
+.. list-table:: Power at full load, TT, release-1.1
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Power
+   * - standard cells without the pass-through
+     - 14.40 mW
+   * - pass-through
+     - 2.47 mW
+   * - macros, Liberty power only (estimate)
+     - 17.93 mW
+   * - half load, standard cells
+     - 63.2% of full load
+   * - idle, standard cells
+     - 10.3% of full load
 
 Scan
 ====
 
 The block has 12 chains from ``scan_in[i]`` to ``scan_out[i]``.
 
-.. list-table:: Scan chains, release-1.0
+.. list-table:: Scan chains, release-1.1
    :header-rows: 1
    :widths: 20 20 60
 
@@ -498,15 +662,17 @@ The block has 12 chains from ``scan_in[i]`` to ``scan_out[i]``.
 The lockup latch is a ``DLLx1_ASAP7_75t_L`` clocked from the AXI tree, so it
 is transparent while ``aclk`` is low. The scan flops have only an inverted
 output, so every stage inverts. Chains 0 to 8 invert a bit, and chains 9 to
-11 pass it through unchanged. The clock stage reorders the chains by leaf
-clock net, and the final order is in
+11 pass it through unchanged. Every ``scan_out`` pin is driven by a
+``BUFx2_ASAP7_75t_L`` port buffer. The clock stage reorders the chains by
+leaf clock net, and the final order is in
 ``build/ess_slice/scan_chains_clock.txt``.
 
 ``scan_en`` high selects the scan input of every flop, opens every clock gate
 through its test enable and holds the SRAMs deselected, so a shift cannot
 write them. During shift both clock pins must carry the same clock of up to
-100 MHz in phase, and the scan ports have 4 ns budgets. The chains were
-flushed on the final netlist by ``make check-scan``.
+100 MHz in phase, and the scan ports have 4 ns budgets. ``make check-scan``
+flushed every chain on the final netlist of release-1.1 (715 bits a chain,
+8,580 samples).
 
 In OpenSTA a clock gate whose test enable is held at 1 passes no clock edge.
 With the shift SDC, OpenSTA therefore leaves the gated registers and the
@@ -523,38 +689,49 @@ arcs (clock to output 218 ps, setup and hold 50 ps). Every figure on a path
 through them is an estimate. No port path of the block passes through a
 macro, so the port timing above does not rest on them. The IR drop and the
 power do. The kit gives no layout for them, and the chip's LVS and DRC must
-treat their cells as black boxes.
+treat their cells as black boxes, as the block's sign-off did.
 
 Open items
 ==========
 
-These items of the sign-off of release-1.0 are open and matter at the top:
+Release-1.1 passed every check of its sign-off and every project check. These
+items remain and matter at the top:
 
-- Setup misses by 93.8 ps at SS on 99 endpoints in the level-select decode
-  of the lanes (``state_level`` to ``sel_count``), so the block does not yet
-  meet 1.0625 GHz at SS. No port path is involved.
-- Hold misses by 0.3 ps at FF on one endpoint inside the block, in
-  functional mode and in shift.
-- Three pins exceed the 320 ps slew limit at SS (worst 333.7 ps at
-  ``g_lane[1].u_lane.state_index[36]_reg/SI``).
-- ``scan_out[2]`` and ``scan_out[8]`` have no port buffer. Each is driven
-  straight by the last flop of its chain, whose output also feeds logic
-  inside the block, so the top's load on these pins reaches a functional
-  path. The flow has been fixed but not yet run through layout.
-- Three of the 392 core clock port registers sit too far from their mean at
-  SS (limit 47.1 ps), the worst being ``lattice_macro_address[27]_reg`` at
-  66.6 ps early, and one does at TT (49.9 ps). They end scan chains, because
-  the reordered chains end on their earliest leaf net.
-- The same registers put the core clock's register skew at FF at 77.5 ps
-  (limit 70 ps).
-- The ECO stage, which resizes the cells of the setup miss and repairs hold
-  and slew, is not finished and was not used. The final database is the
-  routed one.
+- The margins are thin. Setup has 8.1 ps at SS (worst path
+  ``u_column_fetch.g_broadcast_enable[1].g_word[9].odd_copy_reg`` to
+  ``g_lane[1].u_lane.sel_count2[5]_reg``), and hold has 5.9 ps at FF in both
+  modes (``u_index_buffer.read_lane_stage2_reg`` to
+  ``lattice_write_data[67]_reg/SI``), 14.4 ps at TT and 24.5 ps at SS. The
+  worst slew is 316.6 ps at SS against a limit of 320 ps, on the scan input
+  ``u_column_fetch.g_column_word[0].u_odd_gate.enable_reg/SI``, and the
+  register skew of ``clk`` at FF is 62.8 ps against 70 ps in ``make
+  check-clock``. The ECO stage judges hold at SS and FF only, and TT is
+  judged by sign-off alone.
+- The ECO stage's drive repair, which adds cells to a net over its slew or
+  capacitance limit and routes it again, had nothing to do in release-1.1.
+  Its one trial stopped in the detailed router's second pass and it has not
+  yet finished on a real case (see *ECO stage*, Fourth part). An ECO on this
+  block that needs new cells therefore has no proven path. In release-1.1 the
+  stage only swapped flavours, which keeps every wire (130 cells to SLVT for
+  setup, 2 one flavour slower for hold).
+- Both lanes are placed west of the pass-through channel, where the plan's
+  floorplan puts one lane on each side. The flat netlist gives the placer no
+  unit boundaries, and three attempts to keep the lanes apart failed (see
+  *Lane fences*). The pin map does not depend on it, and the drop figures
+  above include the placement as it is.
 - The timing models leave out the block's derates (see Timing models).
+- OpenSTA leaves the gated part of the chains untimed in shift (see Scan).
+- Some checks of sign-off are partial, and the chip's own runs must cover
+  them:
 
-The flow after release-1.0 closes the setup miss with an earlier clock for the
-lanes' state registers, margins at global route and an ECO stage of
-threshold-voltage swaps, and fixes the scan-output port buffers; a fanout
-limit in repair then fixed the last slew miss. Its latest whole run
-(closure-fanout, see *Runs*) gave SIGNOFF PASS. It is not a release, and these
-notes keep release-1.0's figures and views.
+  - The DRC deck ran on 61 of the die's 304 windows, and 49,501 markers in
+    14 rules that stock blocks also break were not judged.
+  - The kit has no LVS deck. The GDS's metal and vias were traced to the
+    cells' pins, and no device was extracted.
+  - The equivalence checks compared the netlists with ``scan_en`` at 0 only.
+    Shift is covered by ``make check-scan``.
+  - The power comes from activity without cell delays, so glitch power is
+    left out.
+
+Design limitations that are kept on purpose are listed in *ess_slice
+specification*, Known limitations.

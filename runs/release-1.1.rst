@@ -93,7 +93,7 @@ Figures
 
 The run also wrote the hand-off views and read each back (``make check-views``: every view reads,
 and the Liberty models agree with flat timing at nominal delays within 0.5 ps at SS and 0.6 ps at
-FF). doc/integration.rst gives them.
+FF). The integration notes (*ess_slice integration notes*) give them.
 
 Power breakdown
 ===============
