@@ -117,6 +117,8 @@ ci:
 	python3 model/ess_model.py --self-test
 	python3 model/make_cases.py --check
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(MAKE) eco-status-source
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_status
 	$(MAKE) place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb --out build/signoff/early
 	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-outline-bad check-floorplan-scan-bad check-scan check-scan-bad

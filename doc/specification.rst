@@ -883,3 +883,71 @@ be checked again on the next layout.
 The first layout with the banks (release-1.0) measures the half-load ratio at 63.3% and the idle
 ratio at 9.9%, and the column path at 2.7 mW at both loads, against 5.2 mW before (run record
 release-1.0). Its worst setup paths are in the lanes' level-select decode, not on the macro read.
+
+ECO after release 1.1
+=====================
+
+Firmware that changes ``CTRL.lane_enable`` while the engine runs cannot see
+when the new enables reach the groups. ``STATUS`` therefore gains the read-only
+field [5:4] ``group_lanes``, the lane enables of the group in flight, which
+reads 0 while running is clear (see *ess_slice interface*, Engine control).
+Nothing else changes at the ports or in the registers.
+
+The column fetch already holds each group's enables in ``group_lanes``, loaded
+when the group starts. The change exports that register, gated by running, to
+the control block, whose ``STATUS`` read puts it in bits 5:4. It adds no
+register. The RTL and testbench changes are patches in ``eco/status-lanes``,
+which ``make`` applies to a copy of the released sources in
+``build/ess_slice_status_source``. The copy is synthesized with the released
+script for the equivalence proof, and the bench runs on it.
+
+We made the change on the final database of release 1.1 with the scripts in
+``eco/status-lanes``, which ``make eco-status`` runs in turn. In the netlist
+each transfer bit's D input is an AO21 whose select is the read-back capture,
+and bits 4 and 5 read 0 for a ``STATUS`` request. The new bit is therefore the
+old D input ORed with the request being ``STATUS``, no read-back in that cycle,
+running and the lane's sampled enable. The edit builds it from seven cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - function
+   * - ``eco_status_code`` (NOR3x1)
+     - request code bits 1 and 0 set and no read-back
+   * - ``eco_status_running`` (NAND2x1)
+     - group or label window active
+   * - ``eco_status_select`` (NAND3x1)
+     - inverted select: the above with request code bit 2 clear
+   * - ``eco_status_lane0``, ``eco_status_lane1`` (NOR2x1)
+     - select and the lane's sampled enable
+   * - ``eco_status_data0``, ``eco_status_data1`` (OR2x2)
+     - old D input of transfer bit 4 or 5, or the lane term
+
+Each cell replaces the fill or decap cells of one span in a row, the nearest
+span to its connections that has no wire on M1 over the cell and none on M2
+over its pins. No other cell moves, and fill goes into what is left of the
+spans. The 17 nets on the new cells lose their wires and get new guides from
+the incremental global route.
+
+The detailed router rips up every regular net with guides in its first
+passes, so every other net is held as a special net while it runs, with its
+wire copied into special boxes, and gets its own wire back afterwards. Held
+clock nets also lose their non-default rule while the router runs, because the
+router checked its spacing against the held wires but never routed away from
+it. The router does not see the corner spacing between a new wire and a held
+one. Its checker does, once every net is regular again, but only in a session
+of its own, because the router keeps the design that it read first. A check
+therefore runs on the start and after each route, and a marker that names a
+net of the change and was not there at the start sends the 17 nets back to
+the router. The held net of each such marker gets the marker's box as an extra
+special box, which the router keeps its spacing from.
+
+The ECO's sign-off configuration ``signoff/ess_slice_status.toml`` has the same
+locked limits as the release. Its ``[frozen]`` table starts from release 1.1's
+final database and keeps the ports, pins, pin order, outline, clock tree and
+placement. Its goals follow from the patch: seven cells added, none removed,
+resized or moved, and ten existing nets routed again (seven register outputs
+that the patch reads, the read-back select, and the two transfer inputs that
+now pass through an OR2). The frozen check does not count fill cells. The
+ECO has its own run record, eco-status-lanes.

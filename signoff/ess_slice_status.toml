@@ -7,7 +7,7 @@ related_clocks = [["core_clk", "axi_clk"]]
 build = "build/ess_slice_status"
 
 [files]
-synth = "$build/synth.v"
+synth = "build/ess_slice_status_source/synth/synth.v"   # the patched RTL, synthesized by the released script
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
@@ -16,6 +16,30 @@ gds = "$build/final.gds"
 [frozen]
 start = "build/ess_slice/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# The patch is seven gates in fill spans, so no start cell moves. The routed nets are the 17 on its
+# pins: seven new ones, seven register outputs that it reads (the request code, group and window
+# active, the two sampled lanes), the read-back select and the two transfer inputs that now pass
+# through an OR2. The check does not count fill cells.
+[[goal]]
+figure = "cells_added"
+max = 7
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 17
 
 # MACROS
 [[macro]]
