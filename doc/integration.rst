@@ -27,6 +27,27 @@ by ``make check-views``, from its power reports, from the project's own checks
 in the same run or from an OpenSTA session on its views. Figures that rest on
 the SRAMs' typical-only views are marked as estimates.
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with one functional ECO. ``STATUS`` gains the
+read-only field [5:4] ``group_lanes``, the lane enables of the group in
+flight, which reads 0 while ``STATUS.running`` is clear (see *ess_slice
+interface*, Engine control). Nothing changes at the pins: the ports, the pin
+shapes and their order, the outline, the clock tree and the placement of every
+release 1.1 cell are those of release 1.1, which the ECO's ``frozen`` check
+holds. Firmware written for release 1.1 reads bits 5:4 of ``STATUS`` as 0 and
+must mask them, as it must every reserved bit.
+
+The ECO adds seven logic cells in place of fill and routes the 17 nets on
+their pins again (see the specification's section ECO after release 1.1, and
+the run record *ECO: status-lanes*). ``make eco-status`` writes the views of
+release 1.2 from the ECO's final database into ``build/ess_slice_status/views``
+and reads each back, in the same way as below. The figures in the rest of
+these notes are those of release 1.1. The release run of 1.2 (run record
+*Release 1.2*) gives the ECO's own timing, drop and power, which differ from
+release 1.1's only where that record says so.
+
 Views
 =====
 

@@ -947,7 +947,7 @@ The ECO's sign-off configuration ``signoff/ess_slice_status.toml`` has the same
 locked limits as the release. Its ``[frozen]`` table starts from release 1.1's
 final database and keeps the ports, pins, pin order, outline, clock tree and
 placement. Its goals follow from the patch: seven cells added, none removed,
-resized or moved, and ten existing nets routed again (seven register outputs
-that the patch reads, the read-back select, and the two transfer inputs that
-now pass through an OR2). The frozen check does not count fill cells. The
-ECO has its own run record, eco-status-lanes.
+resized or moved, and the 17 nets on the new cells routed again (the seven new
+ones, seven register outputs that the patch reads, the read-back select, and
+the two transfer inputs that now pass through an OR2). The frozen check does
+not count fill cells. The ECO has its own run record, eco-status-lanes.

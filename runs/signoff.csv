@@ -19,3 +19,23 @@ ess_slice,setup_slack_ns,0.008103
 ess_slice,synth_cells,45835
 ess_slice,timed_endpoints,33470
 ess_slice,wire_length_um,545820
+ess_slice-status,bench_amplitudes_per_cycle,2
+ess_slice-status,bench_cycles,59753
+ess_slice-status,bench_full_from_ns,38602.7
+ess_slice-status,bench_full_to_ns,55723.5
+ess_slice-status,bench_half_from_ns,39014.3
+ess_slice-status,bench_half_to_ns,41665.1
+ess_slice-status,bench_idle_from_ns,3763.29
+ess_slice-status,bench_idle_to_ns,6589.29
+ess_slice-status,cell_area_um2,7047.33
+ess_slice-status,core_area_um2,28057.6
+ess_slice-status,die_area_um2,29529.8
+ess_slice-status,excepted_endpoints,0
+ess_slice-status,exceptions,2
+ess_slice-status,hold_slack_ns,0.005937
+ess_slice-status,period_ns,0.94118
+ess_slice-status,power_mw,50.9213
+ess_slice-status,setup_slack_ns,0.008103
+ess_slice-status,synth_cells,46093
+ess_slice-status,timed_endpoints,33470
+ess_slice-status,wire_length_um,545954
