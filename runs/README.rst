@@ -174,7 +174,26 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - 0 (global); 0 router markers
      - 0 in the judged rules
      - 50,829 cells, 7,047 um² cells; static drop 1.18%
+   * - `eco-status-lanes <eco-status-lanes.rst>`_
+     - 9903961
+     - ECO on a copy of closure-fanout's final database, views, sign-off of the ECO's configuration
+       with --record: SIGNOFF PASS, frozen judged
+     - +8.1 ps; new paths +272.8 ps
+     - 0
+     - +5.9 ps; new paths +6.7 ps
+     - 17 nets routed in 3 rounds; 0 router markers
+     - 0 in the judged rules
+     - 7 cells added, 50,836 cells; static drop 1.18%
+   * - `release-1.2 <release-1.2.rst>`_
+     - 063f1b5
+     - make signoff-status with --release from an empty build folder: SIGNOFF PASS, frozen judged
+     - +8.1 ps
+     - 0
+     - +5.9 ps
+     - 17 nets routed in 3 rounds; 0 router markers
+     - 0 in the judged rules
+     - 7 cells added, 50,836 cells; static drop 1.18%
 
-``signoff.csv`` holds the main figures of the latest run with ``--record``, written by
-``signoff run signoff/ess_slice.toml --record``; the check ``record`` holds later runs within 2% of
-it.
+``signoff.csv`` holds the main figures of the latest run of each configuration with ``--record``:
+closure-fanout for ``ess_slice`` and eco-status-lanes for ``ess_slice-status``. The check
+``record`` holds later runs within 2% of them.

@@ -117,13 +117,84 @@ that the router saw were the 17 of the change and 30 single-pin nets of unused m
 change have 247 um of wire (M2 37, M3 90, M4 79, M5 12, M6 22) and 522 vias. No held net's wire
 changed. Each route took about a minute of router time on 4 threads, and the whole ECO stage
 about 20 minutes on 4 threads, most of it in the placement search and the sessions' pin access.
-These figures are from a copy of closure-fanout's final database, whose flow is that of release
-1.1.
+These figures are from a copy of closure-fanout's final database, whose netlist and DEF are
+identical to those of release 1.1. On it the steps of commit 9903961 ran one by one: the edit and
+the first route and the check of the start under make, then rounds 1 to 3 by hand after the boxes
+were made to persist (the make of that try had dropped them after a round and oscillated between
+five markers and one), then the result step. ``make signoff-status SIGNOFF_ARGS=--record`` then
+ran the final stage, the GDS, the views and their readback, and gave::
+
+    SIGNOFF PASS ess_slice-status: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with every project check passing (SLVT 21.2% of 50,836 cells, gated flops 96.8%, scan shift,
+unknown outputs, clock tree 88.8 ps at SS and 62.8 ps at FF, half load 63.2% and idle 10.3%). Its
+figures are the rows of ``ess_slice-status`` in runs/signoff.csv. The release run of 1.2 made the
+same steps under make from an empty build folder (run record release-1.2).
 
 Frozen check and timing
 =======================
 
-FROZEN_AND_TIMING
+The recorded run's ``frozen`` check (start: release 1.1's final database rebuilt in
+``build/ess_slice``) and goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - measured
+   * - cells_added
+     - at most 7
+     - 7
+   * - cells_removed
+     - at most 0
+     - 0
+   * - cells_resized
+     - at most 0
+     - 0
+   * - cells_moved
+     - at most 0
+     - 0
+   * - nets_rerouted
+     - at most 17
+     - 17
+   * - ports, pins, pin_order, outline, clock_tree, placement
+     - unchanged
+     - 0 changes each
+
+``equiv`` proved the ECO's netlist against the synthesis of the patched RTL, and ``rtl`` against
+the patched RTL. Timing from sign-off, before (release 1.1) and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - after the ECO
+   * - setup at SS
+     - +8.1 ps
+     - +8.1 ps
+   * - hold at FF, TT, SS
+     - +5.9, +14.4, +24.5 ps
+     - +5.9, +14.4, +24.5 ps
+   * - new paths, setup at SS (ECO's own timing)
+     - none
+     - +272.8 ps, ``core_reset_reg`` to ``lattice_write_data[4]_reg``
+   * - new paths, hold at FF (ECO's own timing)
+     - none
+     - +6.7 ps, ``u_column_fetch.group_lanes[1]_reg`` to ``lattice_write_data[5]_reg``
+   * - worst slew at SS
+     - 316.6 ps
+     - 316.6 ps
+   * - static drop VSS, VDD
+     - 1.18%, 1.13%
+     - 1.18%, 1.13%
+   * - power at the workload (TT)
+     - 50.92 mW
+     - 50.92 mW
+   * - placed cells, cell area, wire
+     - 50,829, 7,046.6 um², 545,820 um
+     - 50,836, 7,047.3 um², 545,954 um
 
 Bench
 =====
