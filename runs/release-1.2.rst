@@ -20,7 +20,8 @@ goals, record rows and documents but no input of any stage up to the final datab
 started at ceb9f53 had read the ECO's old rules and stopped at their first step, so the same
 command was given again at 063f1b5 (from 01:17). It found every stage up to release 1.1's final
 database up to date, since each stage is redone only when the content of its inputs changes, and
-ran the ECO, its final stage, GDS and views, the sign-off run and the project's checks.
+ran the ECO, its final stage, GDS and views, the sign-off run and the project's checks. The
+release commit, tagged release-1.2, differs from 063f1b5 only in the README and the run records.
 
 The ECO took 7 minutes on 10 threads, from 01:17 to 01:24 (the edit and first route, the check of the
 start, three rounds as in eco-status-lanes, the result), and the sign-off run about 10 minutes.
