@@ -4,7 +4,7 @@ ECO: status-lanes
 
 The ECO adds ``STATUS.group_lanes`` (bits 5:4, the lane enables of the group in flight) to release
 1.1 as a change of its final database. The RTL and bench changes are the patches in
-``eco/status-lanes``, the edit of the database is ``eco/status-lanes/eco.tcl``, and the sign-off
+``eco/status-lanes``, the edit of the database is the scripts beside them, and the sign-off
 configuration is ``signoff/ess_slice_status.toml`` (see the specification's section ECO after
 release 1.1).
 
@@ -73,8 +73,7 @@ Drafts that failed
   remove. Spans clear of wires, and held clock nets without their non-default rule, removed it.
 - Freeing nothing left an M2 short where a held wire crossed a new pin, which the clear spans fixed.
 - Starting the incremental global route after the edits gave the new nets no guides, so the router
-  left them without wires. The sign-off run of that draft found the opens in the views' SPEF
-  readback.
+  left them without wires. The views' readback found them as drivers without parasitics.
 - The router does not see the corner spacing between a new wire and a held one. The first route
   that passed the router left five such markers on M2 and M3 (``_01812_`` against ``_21780_``,
   ``net8236`` against ``u_lattice_0.read_data[96]`` and three more), which sign-off's routing check
