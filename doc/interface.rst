@@ -321,7 +321,8 @@ reset by ``aresetn``.
      - core
      - [0] running (a group in flight), [1] primed, [2] input_empty (packer,
        FIFO and staging), [3] staging_full, [5:4] group_lanes (from
-       release 1.2), [24:16] FIFO level 0 to 256
+       release 1.2, reads at a group edge under Engine control),
+       [24:16] FIFO level 0 to 256
      - 0x0000_0004, primed sets when priming ends
    * - 0x010
      - ``ERRORS``
@@ -494,6 +495,15 @@ non-zero exactly while running is set. After a ``CTRL`` lane_enable write,
 firmware sees the new enables in the field once the first group whose fill
 started after the write is in flight. The field exists from release 1.2 and
 reads 0 in earlier releases.
+
+The core samples ``STATUS`` in one cycle between the read's address handshake
+and its response, and firmware cannot tell which. A read that spans the start
+or the end of a group can therefore return the enables of the group that
+finishes or those of the group that starts, with running set, or 0 with
+running clear if the span reaches a cycle with no group in flight. It never
+returns the enables of any other group. A group is in flight from four cycles
+before its first label word with two lanes (five with one lane) to the cycle
+before its last label word.
 
 With both lane enables clear no fill starts and no settings are sampled. A
 group already staged still starts and runs with its own sampled enables. The
