@@ -47,7 +47,7 @@ $(BUILD)/route.stamp: FORCE
 	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/route.tcl)
 
 $(BUILD)/eco.stamp: FORCE
-	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/eco.tcl $(ECO_SCRIPT))
+	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_drive.tcl $(ECO_ROUND_TCL) $(ECO_SCRIPT))
 
 # The final stage also records which database it starts from.
 $(BUILD)/final.stamp: FORCE
@@ -107,6 +107,8 @@ check-floorplan-outline-bad: $(BUILD)/place.odb
 	    { echo "check_floorplan failed, but not on the outline"; tail -n 5 $(BUILD)/logs/check_floorplan_outline_bad.log; exit 1; }
 	@echo "check_floorplan rejected the grown die"
 
+ECO_ROUND_TCL := flow/$(DESIGN)/eco_check.tcl flow/$(DESIGN)/eco_reroute.tcl
+
 include scripts/checks.mk
 include scripts/power.mk
 include eco/status-lanes/eco.mk
@@ -140,14 +142,48 @@ PLATFORM  := $(FLOW_HOME)/platforms/asap7
 CELL_GDS  := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds,$(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds,$(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
 LEFS      := $(PLATFORM)/lef/asap7_tech_1x_201209.lef,$(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef,$(PLATFORM)/lef/fakeram_256x128.lef,$(PLATFORM)/lef/fakeram_256x64.lef
 
-# The ECO stage repairs the routed database against its own extraction: it buffers nets over a slew or
-# capacitance limit and routes them again, then swaps threshold-voltage flavours, which keeps every wire.
-# ECO_SCRIPT may name a script of edits that runs before the swaps.
+# ROUTER ROUNDS OF AN ECO
+# $(1) names the ECO, $(2) is its build folder and $(3) the database it started from. The router's checker
+# runs over the region of the change on the start and on each round, in a session of its own, and a round
+# that left a new marker is routed again, for up to four rounds. The last round is copied to
+# $(2)/$(1)_routed.odb.
+define eco_rounds
+	ECO_NAME=$(1) ECO_DB=$(3) ECO_MARKERS=$(2)/$(1)_check_start.txt BUILD_DIR=$(2) \
+	    $(OPENROAD) flow/$(DESIGN)/eco_check.tcl > $(2)/logs/$(1)_check_start.log 2>&1 || \
+	    { tail -n 20 $(2)/logs/$(1)_check_start.log; exit 1; }
+	@round=1; while :; do \
+	    ECO_NAME=$(1) ECO_DB=$(2)/$(1)_$$round.odb ECO_MARKERS=$(2)/$(1)_check_$$round.txt BUILD_DIR=$(2) \
+	        $(OPENROAD) flow/$(DESIGN)/eco_check.tcl > $(2)/logs/$(1)_check_$$round.log 2>&1 || \
+	        { tail -n 20 $(2)/logs/$(1)_check_$$round.log; exit 1; }; \
+	    grep -E "^eco:" $(2)/logs/$(1)_check_$$round.log; \
+	    ECO_NAME=$(1) ECO_ROUND=$$round BUILD_DIR=$(2) $(OPENROAD) flow/$(DESIGN)/eco_reroute.tcl \
+	        > $(2)/logs/$(1)_reroute_$$round.log 2>&1 || { tail -n 20 $(2)/logs/$(1)_reroute_$$round.log; exit 1; }; \
+	    grep -E "^eco:" $(2)/logs/$(1)_reroute_$$round.log; \
+	    test -f $(2)/$(1)_$$((round + 1)).odb || break; \
+	    round=$$((round + 1)); \
+	    if [ $$round -gt 4 ]; then echo "eco: new checker markers after four rounds"; exit 1; fi; \
+	done; \
+	cp $(2)/$(1)_$$round.odb $(2)/$(1)_routed.odb
+endef
+
+# The ECO stage repairs the routed database against its own extraction. The drive repair buffers the nets
+# over a slew or capacitance limit, places the new cells on fill and routes only their nets, with every
+# other wire held, in the rounds above. The stage then swaps threshold-voltage flavours, which keeps every
+# wire. ECO_SCRIPT may name a script of edits that runs before the swaps.
 eco: $(BUILD)/eco.odb
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.stamp
+	@mkdir -p $(BUILD)/logs
+	@rm -f $(BUILD)/eco_drive_*.odb
+	$(OPENROAD) flow/$(DESIGN)/eco_drive.tcl > $(BUILD)/logs/eco_drive.log 2>&1 || { tail -n 20 $(BUILD)/logs/eco_drive.log; exit 1; }
+	@grep -E "^eco:" $(BUILD)/logs/eco_drive.log
+	@if [ -f $(BUILD)/eco_drive_1.odb ]; then $(MAKE) --no-print-directory eco-drive-rounds; fi
 	$(OPENROAD) flow/$(DESIGN)/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -n 20 $(BUILD)/logs/eco.log; exit 1; }
 	@grep -E "^eco:" $(BUILD)/logs/eco.log | tail -n 1
 	@head -4 $(BUILD)/reports/eco_timing.txt
+
+.PHONY: eco-drive-rounds
+eco-drive-rounds:
+	$(call eco_rounds,eco_drive,$(BUILD),$(BUILD)/eco_drive_start.odb)
 
 FINISH_FROM ?= eco
 export FINISH_FROM
@@ -166,7 +202,8 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 include scripts/views.mk
 
 # SIGN-OFF
-# The whole run of the sign-off command, then the project's own checks on the final design. Every part
+# Both databases of the release are built first: release 1.1's final design and the status-lanes ECO on
+# it. The whole run of the sign-off command and the project's own checks then follow on each. Every part
 # runs even when one fails, and the target fails if any did.
 OWN_CHECKS := check-floorplan check-xprop check-vt check-gating check-scan check-power check-clock power-reports
 
@@ -174,10 +211,13 @@ OWN_CHECKS := check-floorplan check-xprop check-vt check-gating check-scan check
 # which applies the release bars and compares the figures with runs/signoff.csv; the two do not go together.
 SIGNOFF_ARGS ?=
 
-signoff: views
+signoff: views eco-status
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) SCAN_STAGE=final || status=1; \
+	signoff run $(ECO_SIGNOFF) --out build/signoff/$(DESIGN)_status $(SIGNOFF_ARGS) || status=1; \
+	$(ECO_CHECKS); \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check of release 1.1 or of the ECO failed"; fi; \
 	exit $$status
 
 clean:

@@ -5,8 +5,11 @@ ECO stage
 The ECO stage (``make eco``) repairs the routed database on its own extracted parasitics. The
 first two attempts resized and buffered cells and rerouted the nets they touched, and neither
 finished. The third swaps threshold-voltage flavours only, which keeps every wire, and the final
-stage takes its database from it by default. A fourth part, ahead of the swaps, buffers the nets
-that are over a slew or capacitance limit and routes them again.
+stage takes its database from it by default. A drive repair ahead of the swaps buffers the nets
+that are over a slew or capacitance limit. Its first form left the router working over the whole
+die (fourth part below). Its second form places the new cells on fill clear of wires and routes
+only their nets with every other wire held, the method of the status-lanes ECO, and finished on
+the routed database of closure-wires-hold (last section).
 
 First attempt
 =============
@@ -159,4 +162,122 @@ free memory for the confirming run of closure-fanout. The part works up to the r
 design of this size each router pass costs about half an hour on 4 threads, so it is a fallback
 for a few nets, not a way to close many misses. The trial did not reach the count of changed
 untouched nets or the second extraction, so neither has been seen on a real case yet.
+
+Drive repair with the other wires held
+======================================
+
+The stage's drive repair now uses the method that routed the status-lanes ECO (record
+eco-status-lanes), through procedures that both share (``flow/lib/eco_route.tcl``). The repair runs
+in a session of its own (``flow/ess_slice/eco_drive.tcl``) before the swaps:
+
+- It extracts the routed database and lists the signal nets with a pin over its slew or
+  capacitance limit. With none, it writes nothing and the swaps start from the routed database as
+  before.
+- A net with more loads than the fanout limit keeps its loads of least setup slack at SS on its
+  driver, up to one under the limit, and the rest move behind one new BUFx4. A net within the limit
+  is left to the resizer (``rsz::repair_net_cmd``, hold buffers barred).
+- Each new or resized cell goes on the fill span nearest its target that has no wire on M1 over the
+  cell or on M2 over its pins, so no other cell moves. The nets of the change lose their wires
+  first and get guides from the incremental global route.
+- The detailed router routes only those nets, with every other net held as special wires with its
+  shapes. The router's checker then runs over the region of the change in a session of its own, on
+  the start and on each round. A marker that was not there at the start sends the nets back to the
+  router, with its box added to the held net, for up to four rounds (``make eco-drive-rounds``,
+  the same rule as the status-lanes ECO's).
+- The swap session starts from the last round, and fails if any cell outside the change moved or
+  any held wire changed.
+
+The first draft kept the resizer for every net. On closure-wires-hold it chained two BUFx2 into
+``net7220`` (44 loads) and put the critical load behind both. Routing and checks finished, but setup
+fell from −44.5 to −123.3 ps before the swaps, and the swaps ended at −18.3 ps on that path, every
+cell of which was already SLVT. The split by slack above replaced it.
+
+Case: closure-wires-hold
+------------------------
+
+The routed database of closure-wires-hold (``build/ess_slice/route.odb`` of that run, whose stage
+checksums match every stage input of commit d84f773) was copied to a folder of its own, and the
+stage's three steps ran on it at 8 threads: ``eco_drive.tcl``, ``make eco-drive-rounds`` and
+``eco.tcl``. Then ``finish.tcl`` (from the ECO stage), the GDS, and ``signoff run -D build=FOLDER
+--only placement,routing,drc,lvs,equiv,slack,electrical`` ran on the result.
+
+::
+
+    eco: 1 nets over a slew or capacitance limit
+    eco: net7220 keeps 23 loads, 20 move behind eco_drive_buffer1 (worst moved slack 224.8 ps)
+    eco: eco_drive_buffer1 BUFx4_ASAP7_75t_L at 127.44 27.27, 2 fill cells removed, 8.628 um from its target, clear 1
+    eco: 2 nets to route, check region 118.23 15.63 157.602 48.09 um
+    eco: round 1 routes 2 nets, holds 51700 (132 without their non-default rule), 0 marker boxes
+    eco: round 1 left Corner Spacing on M2 between net7216 net7220 at 132.6830 24.3540 um
+    ...
+    eco: round 2 routes 2 nets, holds 51700 (132 without their non-default rule), 6 marker boxes
+    eco: 161 checker markers in eco_drive_2.odb
+    eco: round 2 left no new checker marker
+    eco: drive repair added 1 cells, resized 0, removed 2 fill cells
+    eco: 0 held nets with changed wires, 0 other cells moved or resized
+    eco: 0 nets over a slew or capacitance limit after the drive repair
+
+The first round left 0 router markers and 6 new corner-spacing markers in the checker, which the
+second round cleared. The checker finds 161 markers in the region on the start database as well,
+and the same 161 after the second round. The router rounds took about 1 minute each and 12 GB at
+most; the whole stage took 7 min 36 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - closure-wires-hold routed database
+     - before the stage
+     - after the drive repair
+     - after the stage
+   * - pins over the 320 ps slew limit at SS
+     - 12 on ``net7220``, worst 349.3 ps
+     - none
+     - none
+   * - setup WNS at SS (stage's view)
+     - −44.5 ps, 35 endpoints
+     - −44.8 ps, 36 endpoints
+     - +4.3 ps (180 cells to SLVT)
+   * - hold WNS (stage's view)
+     - −0.8 ps
+     - −0.8 ps
+     - +2.0 ps (2 launch clock buffers one flavour slower)
+   * - router markers
+     - 0
+     - 0 in each round
+     - 0
+   * - cells moved outside the change, held wires changed
+     -
+     - 0, 0
+     - 0, 0
+
+On the final database of that case the sign-off command gave::
+
+    PASS  placement    4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    figures: ... setup_slack_ns=0.004254 hold_slack_ns=0.002006
+    SIGNOFF PARTIAL ess_slice (not signed off): 7 passed
+
+The count of moved cells and changed held wires was seen to fail once: with one held wire's length
+raised by one entry in the start state file of the same case, the swap session stopped with::
+
+    eco: 1 held nets with changed wires, 0 other cells moved or resized
+    Error: eco.tcl, 25 eco: cells or wires outside the drive repair differ from the start
+
+Not checked or weak:
+
+- Only one net was over a limit in this case, so the split of one net behind one buffer is all
+  that ran. A net with more than twice the fanout limit would leave the new buffer's net over it;
+  the stage then reports the net and sign-off judges it.
+- The deck check ran on 61 of the die's 304 windows, as the command draws them, and its note does
+  not say whether one of them covers the region of the change. The routing check covered the whole
+  die.
+- The rest of the sign-off run (power, drop, clocks, gate-level simulation and the others) was not
+  run on this case, which is a trial and not a release.
+- The swaps' setup result (+4.3 ps) is close to closure-wires-hold's own ECO without the drive
+  repair (+4.1 ps), so the repair cost no setup here, but one case shows no trend.
 

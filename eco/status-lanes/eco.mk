@@ -26,36 +26,21 @@ eco-status-source: $(ECO_SOURCE)/synth/synth.v
 
 # ECO ON THE RELEASED DATABASE
 # The edit adds the new cells to the final database of release 1.1 and routes their nets with every
-# other wire held. The router's checker then runs on the start and on each route in a session of its
-# own, and a net with a new marker is routed again, for up to four rounds. The final stage, the GDS and
-# the views then run in the ECO's own folder.
-ECO_TCL := $(addprefix $(ECO_DIR)/,procs.tcl edit.tcl check.tcl reroute.tcl result.tcl)
+# other wire held. The router's rounds follow (eco_rounds), and the final stage, the GDS and the views
+# then run in the ECO's own folder.
+ECO_TCL := $(addprefix $(ECO_DIR)/,procs.tcl edit.tcl result.tcl) $(ECO_ROUND_TCL)
 
 $(ECO_BUILD)/eco_status.stamp: FORCE
 	$(call stamp,$(SETUP) $(SDC) $(ECO_TCL))
 
 $(ECO_BUILD)/eco_status.odb: $(RELEASE_BUILD)/final.odb $(ECO_BUILD)/eco_status.stamp
 	@mkdir -p $(ECO_BUILD)/logs
-	@rm -f $(ECO_BUILD)/eco_status_[0-9]*.odb $(ECO_BUILD)/eco_status.odb
+	@rm -f $(ECO_BUILD)/eco_status_[0-9]*.odb $(ECO_BUILD)/eco_status_routed.odb $(ECO_BUILD)/eco_status.odb
 	ECO_START=$(RELEASE_BUILD)/final.odb BUILD_DIR=$(ECO_BUILD) $(OPENROAD) $(ECO_DIR)/edit.tcl \
 	    > $(ECO_BUILD)/logs/eco_status_edit.log 2>&1 || { tail -n 20 $(ECO_BUILD)/logs/eco_status_edit.log; exit 1; }
 	@grep -E "^eco:" $(ECO_BUILD)/logs/eco_status_edit.log
-	ECO_DB=$(RELEASE_BUILD)/final.odb ECO_MARKERS=$(ECO_BUILD)/eco_status_check_start.txt BUILD_DIR=$(ECO_BUILD) \
-	    $(OPENROAD) $(ECO_DIR)/check.tcl > $(ECO_BUILD)/logs/eco_status_check_start.log 2>&1 || \
-	    { tail -n 20 $(ECO_BUILD)/logs/eco_status_check_start.log; exit 1; }
-	@round=1; while :; do \
-	    ECO_DB=$(ECO_BUILD)/eco_status_$$round.odb ECO_MARKERS=$(ECO_BUILD)/eco_status_check_$$round.txt \
-	        BUILD_DIR=$(ECO_BUILD) $(OPENROAD) $(ECO_DIR)/check.tcl > $(ECO_BUILD)/logs/eco_status_check_$$round.log 2>&1 || \
-	        { tail -n 20 $(ECO_BUILD)/logs/eco_status_check_$$round.log; exit 1; }; \
-	    ECO_ROUND=$$round BUILD_DIR=$(ECO_BUILD) $(OPENROAD) $(ECO_DIR)/reroute.tcl \
-	        > $(ECO_BUILD)/logs/eco_status_reroute_$$round.log 2>&1 || \
-	        { tail -n 20 $(ECO_BUILD)/logs/eco_status_reroute_$$round.log; exit 1; }; \
-	    grep -E "^eco:" $(ECO_BUILD)/logs/eco_status_reroute_$$round.log; \
-	    test -f $(ECO_BUILD)/eco_status_$$((round + 1)).odb || break; \
-	    round=$$((round + 1)); \
-	    if [ $$round -gt 4 ]; then echo "eco: new checker markers after four rounds"; exit 1; fi; \
-	done; \
-	ECO_DB=$(ECO_BUILD)/eco_status_$$round.odb BUILD_DIR=$(ECO_BUILD) $(OPENROAD) $(ECO_DIR)/result.tcl \
+	$(call eco_rounds,eco_status,$(ECO_BUILD),$(RELEASE_BUILD)/final.odb)
+	ECO_DB=$(ECO_BUILD)/eco_status_routed.odb BUILD_DIR=$(ECO_BUILD) $(OPENROAD) $(ECO_DIR)/result.tcl \
 	    > $(ECO_BUILD)/logs/eco_status.log 2>&1 || { tail -n 20 $(ECO_BUILD)/logs/eco_status.log; exit 1; }
 	@grep -E "^eco:" $(ECO_BUILD)/logs/eco_status.log
 

@@ -5,32 +5,9 @@ source [file join [file dirname [info script]] procs.tcl]
 # else has moved or changed.
 open_database $::env(ECO_DB)
 set block [ord::get_db_block]
-set touched [read_list $build_dir/eco_status_touched.txt]
-foreach name $touched {
-    if {[[$block findNet $name] getWire] eq "NULL"} {
-        error "eco: $name has no wire after the detailed route"
-    }
-}
-set moved 0
-set removed 0
-set changed_nets 0
-foreach entry [read_list $build_dir/eco_status_start.txt] {
-    lassign $entry kind name
-    if {$kind eq "cell"} {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            incr removed
-        } elseif {[list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]] ne [lrange $entry 2 end]} {
-            incr moved
-        }
-    } elseif {$name ni $touched} {
-        set wire [[$block findNet $name] getWire]
-        if {$wire eq "NULL" || [wire_signature $wire] ne [lrange $entry 2 end]} {
-            incr changed_nets
-        }
-    }
-}
-lassign [read_list $build_dir/eco_status_added.txt] added removed_fill
+set touched [read_list [eco_file touched.txt]]
+lassign [changes_since_start {} $touched] moved removed changed_nets
+lassign [read_list [eco_file added.txt]] added removed_fill
 puts "eco: $changed_nets held nets with changed wires"
 puts "eco: $added logic cells added, $removed cells removed ($removed_fill fill), $moved moved or resized"
 if {$moved > 0 || $removed != $removed_fill || $changed_nets > 0} {

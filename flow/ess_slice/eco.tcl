@@ -1,163 +1,34 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# The constraints are read once the extracted parasitics are in (below).
+source [file join [file dirname [info script]] .. lib eco_route.tcl]
+
+# START
+# The stage starts from the drive repair's last router round when it made one, and checks that nothing
+# outside the repair moved or was routed again.
 read_libraries
-read_db $build_dir/route.odb
+set eco_name eco_drive
+set drive_repaired [file exists [eco_file routed.odb]]
+read_db [expr {$drive_repaired ? [eco_file routed.odb] : "$build_dir/route.odb"}]
 set clock_tree_built 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
-
-# NET NAMES
-# A net that shares an instance's name is renamed, because the SPEF reader takes the pair for one object
-# and leaves the net without parasitics.
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename [$net getName]_net
+rename_instance_nets
+if {$drive_repaired} {
+    lassign [read_list [eco_file added.txt]] added removed_fill
+    set changed_cells [read_list [eco_file changed.txt]]
+    lassign [changes_since_start $changed_cells [read_list [eco_file touched.txt]]] moved removed changed_nets
+    puts "eco: drive repair added $added cells, resized [expr {[llength $changed_cells] - $added}], removed $removed fill cells"
+    puts "eco: $changed_nets held nets with changed wires, $moved other cells moved or resized"
+    if {$moved > 0 || $removed != $removed_fill || $changed_nets > 0} {
+        error "eco: cells or wires outside the drive repair differ from the start"
     }
 }
 
-# PARASITICS FROM THE ROUTES
-# Extraction rewrites the wires it reads and drops the router's patches, which left over a million
-# markers for the detailed router. A copy of each routed wire is put back once the SPEF is written.
-# The SPEF is read back once for each corner. Repair takes no parasitics from an extraction in the same
-# session, and a single read_spef leaves hold at FF short of sign-off's.
-proc extract_routes {spef} {
-    set block [ord::get_db_block]
-    set routed {}
-    foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL"} {
-            set copy [odb::dbWire_create $block]
-            $copy append [$net getWire]
-            lappend routed $net $copy
-        }
-    }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $spef
-    foreach {net copy} $routed {
-        $copy attach $net
-    }
-    read_spef -corner ss $spef
-    read_spef -corner ff $spef
-}
-
-# CONSTRAINTS ON THE EXTRACTION
-# The port budgets count from the register whose clock arrives nearest the mean, which the constraints
-# pick when they are read, so they are read after the SPEF, as sign-off reads them. Read before it, in
-# closure-fanout, they took another register, and scan_in[4] missed hold at FF by 0.9 ps in sign-off
-# where this stage had read it met. After a second extraction the port delays are taken off and the
-# constraints read again.
-proc read_constraints {} {
-    if {[llength [all_clocks]] > 0} {
-        unset_input_delay [all_inputs]
-        unset_output_delay [all_outputs]
-    }
-    setup_timing
-    set_propagated_clock [all_clocks]
-}
-
+# The constraints are read once the extracted parasitics are in.
 extract_routes $build_dir/eco_start.spef
 read_constraints
 write_timing_summary [report_file eco_start_timing.txt]
-
-# NEW CELLS FOR DRIVE
-# A net that the extraction reads over its slew or capacitance limit is repaired by the resizer, with
-# the flow's fanout limit and a 5% margin, which may buffer it or size its driver. Only the new and
-# resized cells are legalized, every other cell is locked in place, and only the nets on their pins lose
-# their wires and are routed again, with the rest of the routing kept. The ECO then extracts again.
-proc wire_signature {wire} {
-    return [list [$wire length] [$wire count]]
-}
-
-report_check_types -max_slew -max_capacitance -violators > [report_file eco_drive_start.txt]
-set drive_nets {}
-set file [open [report_file eco_drive_start.txt]]
-foreach line [split [read $file] \n] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
-    if {$pin eq ""} continue
-    set net [get_nets -of_objects $pin]
-    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
-    lappend drive_nets [get_full_name $net]
-}
-close $file
-set drive_nets [lsort -unique $drive_nets]
-puts "eco: [llength $drive_nets] nets over a slew or capacitance limit"
-
-if {[llength $drive_nets] > 0} {
-    remove_fillers
-    set masters {}
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    global_route -start_incremental
-    foreach name $drive_nets {
-        rsz::repair_net_cmd [get_nets [string map {[ \\[ ] \\]} $name]] 0 5 5
-    }
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-            lappend touched $inst
-        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    set rerouted {}
-    foreach inst $touched {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $rerouted} {
-                lappend rerouted $net
-            }
-        }
-    }
-    foreach net $rerouted {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "eco: [llength $touched] new or resized cells, [llength $rerouted] nets to route again"
-    # Each kept wire's length and number of entries are taken, to count afterwards the nets whose
-    # wires the detailed router changed although the ECO did not touch them.
-    set kept {}
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            dict set kept [$net getName] [wire_signature $wire]
-        }
-    }
-    global_route -end_incremental -congestion_report_file [report_file eco_congestion.rpt]
-    detailed_route -output_drc [report_file eco_route_drc.rpt] -droute_end_iter 64 -or_seed 1 -verbose 1
-    set changed 0
-    dict for {name signature} $kept {
-        set wire [[$block findNet $name] getWire]
-        if {$wire eq "NULL" || [wire_signature $wire] ne $signature} {
-            incr changed
-        }
-    }
-    puts "eco: the detailed router changed the wires of $changed of [dict size $kept] untouched nets"
-    set file [open [report_file eco_route_drc.rpt]]
-    set markers [regexp -all -line {^violation type:} [read $file]]
-    close $file
-    puts "eco: $markers router markers"
-    if {$markers > 0} {
-        error "eco: the reroute left $markers router markers"
-    }
-    filler_placement $fill_cells
-    global_connect
-    save_stage eco_drive
-    extract_routes $build_dir/eco_drive.spef
-    read_constraints
-    report_check_types -max_slew -max_capacitance -violators > [report_file eco_drive_end.txt]
-    write_timing_summary [report_file eco_drive_timing.txt]
-}
+puts "eco: [llength [drive_miss_nets [report_file eco_drive_end.txt]]] nets over a slew or capacitance limit after the drive repair"
 
 
 # THRESHOLD-VOLTAGE SWAPS
