@@ -729,12 +729,14 @@ items remain and matter at the top:
   check-clock``. The ECO stage judges hold at SS and FF only, and TT is
   judged by sign-off alone.
 - The ECO stage's drive repair, which adds cells to a net over its slew or
-  capacitance limit and routes it again, had nothing to do in release-1.1.
-  Its one trial stopped in the detailed router's second pass and it has not
-  yet finished on a real case (see *ECO stage*, Fourth part). An ECO on this
-  block that needs new cells therefore has no proven path. In release-1.1 the
-  stage only swapped flavours, which keeps every wire (130 cells to SLVT for
-  setup, 2 one flavour slower for hold).
+  capacitance limit and routes only the nets it changed, had nothing to do in
+  release-1.1. It has finished on one real case, the routed database of
+  closure-wires-hold, where it split one net behind one buffer and routed two
+  nets with every other wire held (see *ECO stage*, Drive repair with the
+  other wires held). An ECO on this block that needs new cells goes the same
+  way, and one case is all that has been shown. In release-1.1 the stage only
+  swapped flavours, which keeps every wire (130 cells to SLVT for setup, 2 one
+  flavour slower for hold).
 - Both lanes are placed west of the pass-through channel, where the plan's
   floorplan puts one lane on each side. The flat netlist gives the placer no
   unit boundaries, and three attempts to keep the lanes apart failed (see
