@@ -101,32 +101,12 @@ check_placement -verbose
 
 # NETS TO ROUTE
 # The nets on the new cells lose their wires and get new guides.
-set touched {}
-foreach inst $new_cells {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+set touched [unroute_cell_nets $new_cells]
 global_route -end_incremental -congestion_report_file [report_file eco_status_congestion.rpt]
 
 save_guides [dict values $touched]
 
 
 # FIRST ROUTE
-write_list [eco_file touched.txt] [dict keys $touched]
 write_list [eco_file added.txt] [list [llength $new_cells] $removed_fill]
-set markers [route_round 1 [dict values $touched]]
-if {$markers > 0} {
-    save_stage eco_status_failed
-    error "eco: the first route left $markers router markers"
-}
-global_connect
-save_stage eco_status_1
+first_route $touched

@@ -91,20 +91,7 @@ global_connect
 puts "eco: [llength $changed] new or resized cells: [lmap inst $changed {list [$inst getName] [[$inst getMaster] getName]}]"
 
 # NETS TO ROUTE
-set touched {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+set touched [unroute_cell_nets $changed]
 
 # PLACEMENT
 # A new or resized cell leaves the resizer's place for fill clear of wires, so no other cell moves. The
@@ -119,13 +106,6 @@ write_list [eco_file box.txt] $check_box
 puts "eco: [dict size $touched] nets to route, check region [lmap value $check_box {microns $value}] um"
 
 # FIRST ROUTE
-write_list [eco_file touched.txt] [dict keys $touched]
 write_list [eco_file changed.txt] [lmap inst $changed {$inst getName}]
 write_list [eco_file added.txt] [list $added $removed_fill]
-set markers [route_round 1 [dict values $touched]]
-if {$markers > 0} {
-    save_stage eco_drive_failed
-    error "eco: the first route left $markers router markers"
-}
-global_connect
-save_stage eco_drive_1
+first_route $touched

@@ -311,6 +311,18 @@ proc route_round {round routed {extra {}}} {
     return $markers
 }
 
+# The first round of the nets of the change, given by name.
+proc first_route {touched} {
+    write_list [eco_file touched.txt] [dict keys $touched]
+    set markers [route_round 1 [dict values $touched]]
+    if {$markers > 0} {
+        save_stage ${::eco_name}_failed
+        error "eco: the first route left $markers router markers"
+    }
+    global_connect
+    save_stage ${::eco_name}_1
+}
+
 # START STATE
 # Each cell's place and master and each wire's length and entry count, to count afterwards what moved or
 # was routed again.
@@ -520,6 +532,26 @@ proc place_on_fill {insts {targets {}}} {
         puts "eco: [$inst getName] [[$inst getMaster] getName] at [microns $x] [microns $y], [llength $span] fill cells removed, [microns $distance] um from its target, clear $clear"
     }
     return $removed_fill
+}
+
+# NETS OF THE CHANGE
+# The signal nets on the given cells lose their wires. Returns them by name.
+proc unroute_cell_nets {insts} {
+    set touched {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return $touched
 }
 
 # GUIDES
