@@ -193,6 +193,17 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - 17 nets routed in 3 rounds; 0 router markers
      - 0 in the judged rules
      - 7 cells added, 50,836 cells; static drop 1.18%
+   * - `bench-survivors <bench-survivors.rst>`_
+     - 3d7fca2 (before), 4544f8e (after)
+     - mutants at the default draw and seeds 1 to 8 on the released and patched sources, before
+       and after new bench checks; lock, design, bench, mutants and coverage of both
+       configurations: SIGNOFF PARTIAL
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
 
 ``signoff.csv`` holds the main figures of the latest run of each configuration with ``--record``:
 closure-fanout for ``ess_slice`` and eco-status-lanes for ``ess_slice-status``. The check
