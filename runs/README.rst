@@ -193,6 +193,16 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - 17 nets routed in 3 rounds; 0 router markers
      - 0 in the judged rules
      - 7 cells added, 50,836 cells; static drop 1.18%
+   * - `eco-stage <eco-stage.rst>`_, drive repair
+     - 7539e8a, e069964
+     - ECO stage on closure-wires-hold's routed database (built from d84f773), final stage, GDS,
+       sign-off's placement, routing, drc, lvs, equiv, slack and electrical: SIGNOFF PARTIAL
+     - +4.3 ps (−44.5 ps before the stage)
+     - 0
+     - +2.0 ps (−0.8 ps before)
+     - 2 nets routed in 2 rounds; 0 router markers
+     - 0 in the judged rules
+     - 1 buffer added; 7,114.6 um² cells
    * - `bench-survivors <bench-survivors.rst>`_
      - 3d7fca2 (before), 4544f8e (after)
      - mutants at the default draw and seeds 1 to 8 on the released and patched sources, before
