@@ -11,7 +11,9 @@ answered each one with a test or with the reason that no port can show it. The R
 
 Each draw ran in its own folder, ``build/signoff/surv_rel_before_N`` and ``surv_eco_before_N`` on
 commit 3d7fca2, and ``surv_rel_after_N`` and ``surv_eco_after_N`` on commit 4544f8e. N is the
-seed, or ``def`` for the default draw.
+seed, or ``def`` for the default draw. The adder cases of section Adder survivors were drawn again
+in ``surv2_rel_N`` (seeds 3, 5 and 8 and the default draw) and ``surv2_eco_N`` (seeds 3, 5 and 8)
+with the bench of commit 8180700, the patched copy made from commit fb0c3fd.
 
 Catch rates
 ===========
@@ -28,10 +30,10 @@ Caught over drawn, the proved equivalents and the mutants set aside by rule bein
      - patched, all
      - patched, control
    * - default
-     - 29/30, 29/30
-     - 18/20, 18/20
-     - 29/30, 29/30
-     - 19/20, 19/20
+     - 29/30, 29/30, 29/30
+     - 18/20, 18/20, 18/20
+     - 29/30, 29/30, 29/30
+     - 19/20, 19/20, 19/20
    * - seed 1
      - 28/30, 29/30
      - 17/20, 19/20
@@ -43,20 +45,20 @@ Caught over drawn, the proved equivalents and the mutants set aside by rule bein
      - 28/30, 30/30
      - 19/20, 20/20
    * - seed 3
-     - 27/30, 28/30
-     - 19/20, 20/20
-     - 27/30, 28/30
-     - 18/20, 19/20
+     - 27/30, 28/30, 29/30
+     - 19/20, 20/20, 20/20
+     - 27/30, 28/30, 29/30
+     - 18/20, 19/20, 19/20
    * - seed 4
      - 27/30, 28/30
      - 19/20, 20/20
      - 27/30, 28/30
      - 19/20, 20/20
    * - seed 5
-     - 25/30, 29/30
-     - 18/20, 19/20
-     - 25/30, 29/30
-     - 18/20, 19/20
+     - 25/30, 29/30, 30/30
+     - 18/20, 19/20, 19/20
+     - 25/30, 29/30, 30/30
+     - 18/20, 19/20, 19/20
    * - seed 6
      - 24/30, 28/30
      - 19/20, 19/20
@@ -68,12 +70,14 @@ Caught over drawn, the proved equivalents and the mutants set aside by rule bein
      - 30/30, 30/30
      - 19/20, 19/20
    * - seed 8
-     - 27/30, 28/30
-     - 18/20, 18/20
-     - 27/30, 28/30
-     - 18/20, 18/20
+     - 27/30, 28/30, 29/30
+     - 18/20, 18/20, 18/20
+     - 27/30, 28/30, 29/30
+     - 18/20, 18/20, 18/20
 
-Each cell gives the rate before and after. Before the change, seeds 5 and 6 missed the bar of 26
+Each cell gives the rate before and after. For the default draw and seeds 3, 5 and 8 a third rate
+follows, from the draws with the adder cases (``surv2_rel_N`` and ``surv2_eco_N``, and for the
+patched default draw ``surv2_eco_check``). Before the change, seeds 5 and 6 missed the bar of 26
 over all modules on both sources (``fail all: 83.333 % (at least 85), 25 of 30 caught``).
 
 The patched copy draws the same mutants as the released sources at the default draw and at seeds
@@ -186,12 +190,20 @@ and 29). "Caught" names the run that failed in the after draw, with its failure.
      - a propagate term of lane 1's ``carries_diff2`` stuck at 1
      - The ``enables`` run adds the first 600 blocks of ``e896_w112`` on each lane alone, so lane
        1 also takes the even blocks. Caught (label mismatch in ``e896_w112``, blocks 30 and 31).
-   * - 3/15, 5/15, 8/16
-     - a propagate or generate term of lane 1's prefix sums ``carries2`` (two) and ``carries3``
-     - Not answered. The sums add counts of 11-bit mantissas, so their carry and propagate runs
-       are short, and a test needs a lattice built for the drawn bit and span. We did not find
-       which bit and span each draw hits. Run on the mutated netlists of their draws, the new
-       bench still passes ``enables``, ``reload``, ``workload`` and ``registers``.
+   * - 3/15
+     - ``p[j] & g[j-span]`` stuck at 0 in lane 1's ``carries2`` at bit 51, span 8: the generate of
+       bits 36 to 43 is lost across the propagate group of bits 44 to 51
+     - New case ``e224_adder`` in ``reload``. Caught (``label mismatch in e224_adder``, step 0 of
+       blocks 0 and 1).
+   * - 5/15
+     - ``p[j] & p[j-span]`` inverted in lane 1's ``carries3`` at bit 23, span 4: the group
+       propagate of bits 16 to 23 reads that of bits 20 to 23 and not that of bits 16 to 19
+     - New case ``e256_adder`` in ``reload``. Caught (``label mismatch in e256_adder``, step 39
+       of blocks 2 and 3).
+   * - 8/16
+     - ``g[j] | (p[j] & g[j-span])`` inverted in lane 1's ``carries2`` where the group generate of
+       bits 40 to 47 enters bit 55 at span 8
+     - ``e256_adder``. Caught (``label mismatch in e256_adder``, step 0 of blocks 4 and 5).
    * - 4/15
      - ``response_owed`` toggling while no command completes: a lattice command whose wait for
        priming ends on the wrong cycle is carried out twice before it is acknowledged
@@ -206,6 +218,53 @@ and 29). "Caught" names the run that failed in the after draw, with its failure.
        writes taken during the priming after a core reset with an AXI reset, the next request
        reached the core 7 cycles after the write completed at best, so the window was not met.
        The trial caught nothing and was not kept.
+
+Adder survivors
+===============
+
+The three adder survivors were first left without a test, because we had not found which bit and
+span each one hits. ``mutants.csv`` names only the line and the prefix sum. We followed each
+mutant's select bit in ``mutants/mutated.v`` of its draw back to the bits of the propagate and
+generate vectors that feed it, which gives the terms in the table above. A Python copy of the
+prefix network with each change then gave the operands that move a label at step 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - draw
+     - operands that show it
+     - step-0 counts used
+   * - 3/15
+     - c0 + c1 generates in bits 36 to 43 and propagates through bits 44 to 51. With two 11-bit
+       counts the generate must lie in bits 41 to 43.
+     - Emax 224 (level 20): c0 has bits 43 to 51 and c1 bit 43, so c0 + c1 = 2^52 and the
+       mutant's sum reads 0. Index c0 takes label 1 and index 0 label 0, and both take label 2
+       on the mutant.
+   * - 5/15
+     - a carry into bit 16 of the carry-save sum with bits 20 to 23 propagating. It is lost when
+       bits 16 to 19 propagate too, and made up when they neither propagate nor generate.
+     - Emax 256 (level 24): c1 has bits 14 to 23 and c2 bit 14, so the carry from bit 15 crosses
+       bits 16 to 23 and the mutant's c0 + c1 + c2 reads c0. Index c0 + c1 takes label 2, and
+       label 3 on the mutant.
+   * - 8/16
+     - c0 + c1 propagating over bits 48 to 55. The carry into bit 56 is then inverted, unless
+       bits 40 to 55 all propagate with a carry into bit 40.
+     - Emax 256: c0 has bits 48 to 58 and c1 lies below bit 24, with no generate in bits 40 to
+       47. Index c0 − 1 takes label 0, and label 2 on the mutant.
+
+Only column 0 changes, at levels 24, 23, 21, 20, 19 and 17, and every count stays below the
+standard one, so the mapping stays one-to-one. c2 of level 17 holds c0 + c1 + c2 just below 2^53,
+so that every edge fits the width of 53 bits. Each case has 16 blocks, the ``prefix_edges``
+indices of ``e768_wmax_carry`` (0, the largest index, and each sum minus 1 and the sum itself),
+each in two blocks in a row so that lane 1 takes it too.
+
+Run on the mutated netlists of their draws in a local Verilator build, ``reload`` failed on all
+three and passed with no mutant on. The signoff draws then caught them in ``reload`` with the
+messages in the table above. 5/15 fails first at step 39 of the largest index (2^59 − 1), a step
+of the standard lattice, because that block comes before the step-0 edges in the run. The Python
+copy shows that the step-0 edges c0 + c1 and c0 + c1 + c2 − 1 change their label as well, but no
+run was stopped there to show it on the netlist.
 
 Group lanes near a group edge
 =============================
@@ -279,10 +338,46 @@ On commit ab0cc93 (the bench of 4544f8e, with the notes changed), after ``make e
 Coverage is 602 of 602 lines and 195 of 196 branches on the released sources, and 604 of 604 and
 197 of 198 on the patched copy. No check failed in either run.
 
+With the adder cases
+--------------------
+
+On commit fb0c3fd (the bench of 8180700, with the notes and the ECO bench patch changed), after
+``make eco-status-source``:
+
+.. code-block:: text
+
+   signoff run signoff/ess_slice.toml --only lock,design,bench,coverage --out build/signoff/surv2_rel_check
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        14 of 14 items passed, 24 s
+   PASS  coverage     3 of 3 items passed, 27 s
+   SIGNOFF PARTIAL ess_slice (not signed off): 4 passed; not run: mutants, gatesim, size, ...
+
+   signoff run signoff/ess_slice_status.toml --only lock,design,bench,mutants,coverage --out build/signoff/surv2_eco_check
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  bench        16 of 16 items passed, 36 s
+   PASS  coverage     3 of 3 items passed, 38 s
+   PASS  mutants      2 of 2 items passed, 131 s
+   SIGNOFF PARTIAL ess_slice-status (not signed off): 5 passed; not run: gatesim, size, ...
+
+The draws ``surv2_rel_3``, ``surv2_rel_5``, ``surv2_rel_8``, ``surv2_rel_def``, ``surv2_eco_3``,
+``surv2_eco_5`` and ``surv2_eco_8`` each ended ``PASS mutants`` and SIGNOFF PARTIAL, and every one
+caught its adder mutant in ``reload``. The recorded figures of ``workload``, ``half`` and
+``idle`` did not move. The runs simulate for 2.8 s on the released sources and 3.1 s on the patched
+copy (``rtl_simulation_s``), and ``bench_max_cycles`` is 192,023, the adder cases adding 1,430
+cycles to ``reload``. Coverage is 100 % of lines and 99.49 % of branches on both. No check failed
+in any of these runs.
+
 What stays unchecked
 ====================
 
-- The three survivors marked "not answered" above.
+- The bit, span and operands of the adder survivors come from reading the mutated netlists and
+  from a Python copy of the prefix network, not from a proof. 5/15 was seen to fail only at step
+  39 of the largest index, not at the step-0 edges that its case was built for.
+- The adder cases cover only the three drawn terms. Other draws will hit other bits and spans of
+  the prefix sums, and a carry in the sum of two counts runs over at most 11 bits, so each needs
+  counts of its own.
 - The reasons given for the listed survivors come from reading the RTL, and for 6/13 also from the
   trial above. Only the ``staging_level`` mutant was proved equivalent, in the patched copy's
   default draw. The proof gave up on the others within its time.
