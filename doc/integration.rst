@@ -48,6 +48,23 @@ these notes are those of release 1.1. The release run of 1.2 (run record
 *Release 1.2*) gives the ECO's own timing, drop and power, which differ from
 release 1.1's only where that record says so.
 
+Release 1.3
+===========
+
+Release 1.3 (commit 10151b8) changes nothing at the pins or in the
+databases. In its release run (run record *Release 1.3*), release 1.1's final
+database came out identical, netlist and DEF, to that of release 1.1's run,
+and the ECO's final database identical to that of release 1.2's run. Every
+view and figure in these notes therefore stands. The hand-off views of the
+current design are those of the ECO, in ``build/ess_slice_status/views``.
+
+What changed is around the databases. ``make signoff`` now builds both and
+runs both sign-off configurations with the project's checks on each. The
+flow's ECO stage can add cells to a net over its slew or capacitance limit and
+route only that net's wires, which matters for a later ECO on this block but
+did nothing here. The bench has new checks, and none of the recorded bench
+figures moved.
+
 Views
 =====
 

@@ -203,6 +203,16 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - 2 nets routed in 2 rounds; 0 router markers
      - 0 in the judged rules
      - 1 buffer added; 7,114.6 um² cells
+   * - `release-1.3 <release-1.3.rst>`_
+     - 10151b8
+     - make signoff with --release from an empty build folder, both configurations: SIGNOFF PASS
+       twice, frozen judged on the ECO
+     - +8.1 ps
+     - 0
+     - +5.9 ps
+     - 0 (global); 0 router markers; ECO 17 nets in 3 rounds
+     - 0 in the judged rules
+     - 50,829 and 50,836 cells; static drop 1.18%
    * - `bench-survivors <bench-survivors.rst>`_
      - 3d7fca2 (before), 4544f8e (after)
      - mutants at the default draw and seeds 1 to 8 on the released and patched sources, before
