@@ -215,13 +215,16 @@ What went unchecked
 - The bench sees the ports only. A read is checked exactly only when it falls at least 8 cycles
   after a group's first label and at least 32 cycles before its last; nearer the edges it may show
   either neighbour's value, or 0 next to an idle gap. A field that is wrong for a few cycles at a
-  group boundary would pass.
+  group boundary would pass. Release 1.3 states what a read near an edge may return in the
+  interface and checks every read against it (record bench-survivors).
 - The first cycle after the internal core reset cannot be seen from the ports. The reads bracket
   it (2 of the 8 first reads were refused), but none is shown to land in exactly that cycle.
 - After an AXI reset during traffic the field shows the running group's enables, as the interface
   reads, not 0.
 - Mutants of the patched copy, at other seeds than the sign-off command's default, gave 28, 27, 27
   and 25 of 30 caught; the last is under the 85% bar. None of them fell on the changed lines.
+  Release 1.3 answers these survivors with new bench checks or listed reasons (record
+  bench-survivors).
 - The router's checker is read over the region of the change only; sign-off's routing check covers
   the whole die.
 - The new hold path from ``u_column_fetch.group_lanes[1]_reg`` to ``lattice_write_data[5]_reg`` has
