@@ -204,7 +204,7 @@ stage's three steps ran on it at 8 threads: ``eco_drive.tcl``, ``make eco-drive-
 To confirm that the copied database is what d84f773 builds, ``make route NUM_THREADS=10`` ran
 again at that commit in a clean clone with an empty build folder. Its synthesis netlist and its
 floorplan, placement, clock-tree and global-route DEFs are identical to those of the copied run.
-The detailed route, which took 1 h 42 min in closure-wires-hold, was stopped after 7 minutes to
+The detailed route, which took 1 h 42 min in closure-wires-hold, was stopped after 9 minutes to
 leave the session time for the release, so the routed database itself was not rebuilt.
 
 ::
