@@ -295,3 +295,96 @@ each case. The findings concern the budgets and the text.
      - The enable pair is set to the even bank at every group start,
        whatever came before.
      - ``start_gap``, ``corners``, ``workload``
+
+Speed grade 1.125 GHz
+=====================
+
+The plan of the speed grade (specification, Speed grade 1.125 GHz) was
+reviewed with only the requirements, the plan, the grade's limits and the
+released documents at hand. It found five serious faults, and the plan and
+the grade's limits were corrected as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan took S1 and S2 as the limiting stages and moved logic between
+       stages. Release 1.1's worst paths end in S0 at ``sel_count``
+       (+8.1 ps at SS), which closes only because the state registers are
+       clocked about 50 ps early. At 888.89 ps S0 misses by about 44 ps, or
+       about 94 ps without the early clock, and the loop as a whole has 209 ps
+       less, which no new split recovers.
+     - high
+     - Logic leaves the loop. The level is held one-hot beside the binary
+       level, so S0 has no decode, and faster carry structures and a later
+       index select follow from placed timing. The early state clock stays
+       only where S3 can pay for it. A broadcast register per lane is the
+       fallback for the far lane.
+     - grade-trial run record (release 1.2's RTL placed at 888.89 ps, slack
+       by loop stage and lane), then placed timing after each loop change in
+       the grade's run records
+   * - G2
+     - With the grade behind a parameter of ``ess_slice``, sign-off builds
+       the top with its default parameters and the testbench overrides none.
+       The testbench, coverage, mutants and equivalence would then judge
+       release 1.2's logic and not the grade's. Edits in the released files
+       could also break the ECO's patch and its name-based scripts.
+     - high
+     - The grade has its own sign-off configuration and design file, built
+       from the ECO's patched sources with its own modules in place of the
+       released ones. The released design file, synthesis and ECO scripts
+       must give release 1.3's netlists and databases byte for byte.
+     - synthesis of both released configurations compared byte for byte with
+       release 1.3's run, and lock, design, bench, mutants and coverage of
+       ``ess_slice_fast`` in ``make ci``
+   * - G3
+     - The limits as first drafted scaled the external delays with the
+       period (397, 355, 473 and 888 ps). Each external delay is the
+       neighbour's own path plus the wire across a slice array that does not
+       shrink, and the requirements give them in picoseconds, so the block
+       took 23 to 52 ps from its neighbours.
+     - high
+     - The grade keeps 420, 375, 500 and 940 ps, and the block absorbs the
+       shorter period inside.
+     - sign-off timing of ``ess_slice_fast`` (port budgets and port skew)
+       with ``constraints/ess_slice_fast.func.sdc``
+   * - G4
+     - The limits held only a die area of at most 29,530 um². A grade with a
+       pin one track off, or with another aspect ratio, would pass, while the
+       slices join by abutment at exact pin positions.
+     - medium
+     - A ``[frozen]`` table that starts from release 1.1's final database
+       and keeps the ports, pins, pin order and outline. The M9 straps stay
+       where the integration notes put them.
+     - sign-off's frozen check of ``ess_slice_fast`` against release 1.1's
+       final database
+   * - G5
+     - A drop limit of 2% per rail left the chip's grid nothing. Built to the
+       released split (0.87% on VDD, 0.82% on VSS), the chip's grid drops
+       about 0.92% and 0.87% at 6% more current. The block, scaled from
+       1.13% and 1.18%, drops about 1.20% and 1.25%, which makes 2.12% on
+       each rail.
+     - medium
+     - The block's share at 144 GBd is 1.08% per rail, with a denser grid
+       below M9 and the M9 straps unchanged.
+     - sign-off's IR check of ``ess_slice_fast`` at 1.08% a rail, with the
+       new split in the integration notes
+
+The lesser observations of the same review:
+
+- The external delays count from the mean clock arrival at the port
+  registers, and the grade's clock tree must keep those registers at that
+  mean.
+- The power-ratio script still takes the released period of 0.9412 ns and
+  must take the grade's period when it runs on the grade.
+- A broadcast register per lane adds 3,780 flops. With the one-hot level's
+  420 flops the block would have 12,009 scan flops, more than 12 chains of
+  1,000 can hold.
+- The locked testbench has cases aimed at the released carry groups, so a
+  new carry structure may need its own tests outside the testbench.

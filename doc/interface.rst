@@ -670,3 +670,43 @@ input_enable, waits until ``STATUS.running`` reads 0, writes ``CTRL`` with
 flush, writes the new values and starts again. Queued client bits are lost
 by the flush. A lattice reload follows the same stop, and the next group
 waits for the priming that each lattice write starts.
+
+Speed grade 1.125 GHz
+=====================
+
+The speed grade for 144 GBd (see *ess_slice specification*, Speed grade
+1.125 GHz) is identical to release 1.2 at the ports and in every cycle. Every
+port and its width, edge and meaning, the reset behaviour, the register map
+with ``STATUS.group_lanes``, and the cycle timing of fills, groups, labels
+and the pass-through are as specified above. The grade runs the same
+testbench as release 1.2.
+
+For an integrator the clocks differ, and with them the two reset budgets,
+which stay at half a period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.2
+     - Speed grade
+   * - ``clk``
+     - 1.0625 GHz (941.18 ps)
+     - 1.125 GHz (888.89 ps)
+   * - ``aclk``
+     - 531.25 MHz (1,882.35 ps)
+     - 562.5 MHz (1,777.78 ps)
+   * - ``rst_n`` budget
+     - 471 ps (50%)
+     - 444 ps (50%)
+   * - ``aresetn`` budget
+     - 941 ps (50%)
+     - 889 ps (50%)
+
+``aclk`` is still the divided clock from the same divider as ``clk``,
+synchronous 2:1, with every rising edge aligned with a rising edge of
+``clk``. Every other external delay is the same in picoseconds as in the port
+table (420, 375, 500 and 940 ps), so the neighbours keep their budgets and
+the slice absorbs the shorter period inside. Scan shift stays at 100 MHz with
+4 ns budgets.

@@ -19,6 +19,8 @@ one label per cycle, so the slice delivers two amplitudes per cycle
 indices this consumes 3.5 client bits per cycle on average. The 256 slices of
 the DSP together give 544 G amplitudes/s, which is 136 GBd on four real
 dimensions.
+A second implementation at 1.125 GHz serves 144 GBd with the same function,
+ports and layout edges (see Speed grade 1.125 GHz).
 
 The label port carries exactly two labels a cycle. A third lane would add area
 without throughput, and one lane halves the throughput. The first synthesis
@@ -951,3 +953,227 @@ resized or moved, and the 17 nets on the new cells routed again (the seven new
 ones, seven register outputs that the patch reads, the read-back select, and
 the two transfer inputs that now pass through an OR2). The frozen check does
 not count fill cells. The ECO has its own run record, eco-status-lanes.
+
+Speed grade 1.125 GHz
+=====================
+
+The DSP is also offered at 144 GBd. There the core clock is the symbol rate
+over 128, 1.125 GHz (888.89 ps), and every slice of the array must run at it.
+We build a second implementation of ``ess_slice`` for that clock, which drops
+into the same slice array as the released design. Release 1.1's database and
+the status-lanes ECO on it do not change and keep building from the same tree.
+
+The grade is identical to release 1.2 in everything that the chip and the
+testbench see:
+
+- The function is release 1.2's, which is release 1.1 with
+  ``STATUS.group_lanes``, and it is bit-exact against the same model.
+- The ports, registers and cycle behaviour are unchanged. The label of slot s
+  at step n leaves S3 in cycle 4n+s+3.
+- There are two lanes and the same six macros. The outline
+  (188.244 × 156.870 um) and the pin sides, order, layers and positions are
+  release 1.1's.
+- Scan keeps 12 balanced chains of at most 1,000 flops. The modes are
+  ``func`` and ``shift`` (100 MHz).
+- Setup is closed at SS and hold at FF, TT and SS, with 30 ps of setup
+  uncertainty, 8 ps of hold uncertainty and 5% OCV (10% on the macros).
+
+The grade has its own sign-off configuration, ``signoff/ess_slice_fast.toml``
+(name ``ess_slice_fast``), and its own design file ``fast/design.json`` with
+clocks of 0.88888 ns and 1.77776 ns. Sign-off builds the top with its default
+parameters, so a separate design file is what makes the testbench, coverage,
+mutants and equivalence run on the grade's RTL. Its sources are the
+status-lanes ECO's patched copy of the RTL, with the grade's own modules from
+``fast/rtl/`` in place of the released ones. ``make fast-STAGE``
+(``fast-synth``, ``fast-place``, ``fast-clock`` and so on) runs the released
+flow's stage for the grade in ``build/ess_slice_fast``, with the settings file
+``flow/ess_slice_fast/settings.tcl`` and synthesis for 889 ps. The functional
+constraints are ``constraints/ess_slice_fast.func.sdc``, and shift mode uses
+the released ``constraints/ess_slice.shift.sdc``. The released design file,
+synthesis and ECO scripts must still give release 1.3's netlists and
+databases byte for byte.
+
+The grade's ``[frozen]`` table starts from release 1.1's final database
+(``build/ess_slice/final.odb``) and keeps the ports, pins, pin order and
+outline, so sign-off fails on a pin that moves. The design review of the
+grade's plan is in *ess_slice design review*.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 35 35
+
+   * - Clock
+     - Port
+     - Released
+     - Grade
+   * - ``core_clk``
+     - ``clk``
+     - 941.18 ps (1.0625 GHz)
+     - 888.89 ps (1.125 GHz)
+   * - ``axi_clk``
+     - ``aclk``
+     - 1,882.35 ps (531.25 MHz)
+     - 1,777.78 ps (562.5 MHz)
+   * - both, in ``shift``
+     - ``clk``, ``aclk``
+     - 10 ns
+     - 10 ns
+
+``axi_clk`` still comes from the same divider, synchronous 2:1, and the
+constraints give its period as exactly twice the core period.
+
+Port budgets
+------------
+
+The external delays keep their released values in picoseconds. Each is the
+neighbour's own path plus the wire across the slice array, and neither
+shrinks with the period, so the block absorbs the shorter period inside. What
+is left inside is the period less the external delay and 30 ps of setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - External delay
+     - Left inside
+     - Released
+   * - ``client_*``, in and out
+     - 420 ps
+     - 439 ps
+     - 491 ps
+   * - ``label_*``, out
+     - 375 ps
+     - 484 ps
+     - 536 ps
+   * - ``sd_in_*``, ``sd_out_*``, each half
+     - 500 ps
+     - 359 ps
+     - 411 ps
+   * - ``s_axi_*`` on ``axi_clk``
+     - 940 ps
+     - 808 ps
+     - 912 ps
+
+The resets keep budgets of half their clock's period, 444 ps for ``rst_n``
+and 889 ps for ``aresetn``. The delays count from the mean clock arrival at
+the port registers, as in the released design. The pass-through halves have
+their 359 ps for about 200 um of wire each.
+
+Lane loop
+---------
+
+The loop keeps its four stages and four interleaved blocks, because a fifth
+stage would need a fifth slot. At 888.89 ps the four stages have 3.56 ns
+against 3.76 ns released. That is 209 ps less, about 52 ps a stage, and no
+new split between the stages can recover it. Logic must therefore leave the
+loop.
+
+In release 1.1 the worst paths end in S0 at the select registers. One is the
+broadcast path into ``sel_count2`` (+8.1 ps at SS), and beside it lies the
+level-select decode from ``state_level``. S0 closes only because the state
+registers are clocked about 50 ps early, which S3 pays for. With 52 ps less,
+S0 would miss by about 44 ps with the early clock and by about 94 ps without
+it.
+
+.. list-table:: Budgets inside the block
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Path
+     - Derivation
+     - Grade
+     - Released
+   * - each lane stage, logic only
+     - 888.89 − 78 (clock to output) − 30, less setup and OCV
+     - about 715 ps
+     - about 770 ps
+   * - SRAM output to column bank, less OCV and setup
+     - 889 − 240 (218 ps + 10%) − 30
+     - 619 ps (estimate)
+     - 671 ps
+   * - flop to SRAM input
+     - 889 − 70 (early tap) − 78 − 55 (setup) − 30
+     - 656 ps (estimate)
+     - 708 ps
+
+The stage budget of about 715 ps at SS is the target of every loop stage.
+Both SRAM figures rest on the macros' typical-only views, and the second uses
+the released early tap, which is derived again for the grade (see Clock tree
+below).
+
+The grade's first loop change takes the level decode out of S0
+(``fast/rtl/ess_lane.sv``). The lane's state keeps the level one-hot
+(``state_level_hot``, 105 bits) beside the binary level:
+
+- S2 decodes the binary level of the block in flight into ``dec_level_hot``
+  (105 flops).
+- S3 forms the next one-hot level by shifting ``dec_level_hot`` right by the
+  step d(label) of 0, 1, 3 or 6. A level that would fall below zero becomes
+  level 0, as in the binary path. On a load S3 takes the one-hot decode of
+  the loaded level instead.
+- S0 selects T(n, ρ), T(n, ρ−1) and T(n, ρ−3) with one AND-OR over the 105
+  levels each, and has no decode.
+
+This adds 210 flops to each lane, 420 for the two lanes, all behind the
+lanes' existing clock gates and about 35 more on each scan chain. The model
+does not change and the labels stay bit-exact. The locked testbench with the
+ECO's bench change passes on this RTL.
+
+Further loop changes follow from placed timing of the grade. The candidates
+are faster carry structures for the 113-bit differences and prefix sums, and
+moving the 4:1 select of the new index from S2 to S3 once S3 has room. Every
+change must keep the model's arithmetic bit for bit. The early state clock
+stays only where S3 can pay for it.
+
+The column broadcast reaches both lanes from the bank band under the macros.
+If the far lane's S0 misses on the broadcast wire, a broadcast register per
+lane is the fallback. It adds 3,780 flops, and the fetch must then address
+every word one cycle earlier. Together with the one-hot level the block would
+then have 12,009 scan flops, more than 12 chains of 1,000 can hold, so the
+fallback does not fit the scan target as it stands.
+
+Clock tree
+----------
+
+At 888.89 ps the released register skew of 88.8 ps at SS would take 10% of
+the period. The register skew at SS is therefore planned for the grade, so
+that the loop stages can afford it. Useful skew is used only where the stage
+on the other side of the register has slack, as S3 has for the early state
+clock. The port registers stay at the mean arrival from which the port
+budgets count. The macros' early tap is derived again for the shorter read
+window, and hold is closed at FF, TT and SS.
+
+Power and rails
+---------------
+
+Dynamic power rises with the clock by about 6%, to about 54 mW in the
+workload at TT against the 50.92 mW of release 1.1 (an estimate). The macro
+powers for the IR analysis scale the same way, to 2.65 mW for each 256x128
+macro and 1.59 mW for each 256x64 macro, and both are estimates.
+
+The chip's grid was built to the released split, which leaves it 0.87% on
+VDD and 0.82% on VSS. With 6% more current it drops about 0.92% and 0.87%,
+so the specification's limit for the grade is a static drop of at most 1.08%
+on each rail. Release 1.1 drops 1.13% and 1.18% at the lower current, so the
+grid below M9 becomes denser. The M9 straps do not move, because the chip's
+grid lands on them.
+
+The specification's half-load and idle ratios (at most 68% and 15% of full
+load), the share of at least 92% gated flops and the SLVT cap of 35% of cells
+hold for the grade.
+
+Targets and estimates
+---------------------
+
+The clock periods, uncertainty and OCV, the external delays, the drop of
+1.08% per rail, the throughput of two amplitudes per cycle and the released
+outline are targets in the grade's limits. The ratios, the gated share and
+the SLVT cap above are the specification's targets as for the released
+design. The stage budget is the target of the loop changes. The SRAM
+windows, the dynamic power and the macro powers are estimates. This section
+gives no measured figure of the grade, which its run records give.
