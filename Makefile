@@ -12,8 +12,15 @@ SHELL       := bash
 YOSYS    := yosys
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 
-RTL     := $(sort $(wildcard rtl/*.sv))
-SETUP   := flow/$(DESIGN)/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
+# The speed grade runs the same stages in its own folder with its own sources, period, constraints and
+# settings (fast/fast.mk).
+SYNTH_SOURCE    ?=
+SYNTH_PERIOD_PS ?= 941
+FLOW_SETTINGS   ?=
+export SYNTH_PERIOD_PS FLOW_SETTINGS
+
+RTL     := $(sort $(wildcard $(if $(SYNTH_SOURCE),$(SYNTH_SOURCE)/)rtl/*.sv))
+SETUP   := flow/$(DESIGN)/setup.tcl $(FLOW_SETTINGS) $(sort $(wildcard flow/lib/*.tcl))
 SDC     := constraints/$(DESIGN).func.sdc
 
 .PHONY: all synth floorplan place clock groute route eco finish check-floorplan check-floorplan-bad check-floorplan-outline-bad ci signoff clean FORCE
@@ -29,7 +36,9 @@ define stamp
 endef
 
 $(BUILD)/synth.stamp: FORCE
-	$(call stamp,$(RTL) flow/synth.tcl)
+	@mkdir -p $(@D)
+	@{ md5sum $(RTL) flow/synth.tcl; echo "period $(SYNTH_PERIOD_PS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/floorplan.stamp: FORCE
 	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/power.tcl flow/$(DESIGN)/scan.tcl)
@@ -59,7 +68,8 @@ $(BUILD)/final.stamp: FORCE
 synth: $(BUILD)/synth.v
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	@mkdir -p $(BUILD)/logs
-	$(YOSYS) -c flow/synth.tcl > $(BUILD)/logs/synth.log 2>&1 || { tail -n 20 $(BUILD)/logs/synth.log; exit 1; }
+	cd $(or $(SYNTH_SOURCE),.) && BUILD_DIR=$(CURDIR)/$(BUILD) $(YOSYS) -c $(CURDIR)/flow/synth.tcl \
+	    > $(CURDIR)/$(BUILD)/logs/synth.log 2>&1 || { tail -n 20 $(CURDIR)/$(BUILD)/logs/synth.log; exit 1; }
 	@grep -v "^Found" $(BUILD)/synth_stat.txt | grep -E "cells$$|Chip area|sequential"
 
 floorplan: $(BUILD)/floorplan.odb
@@ -112,6 +122,7 @@ ECO_ROUND_TCL := flow/$(DESIGN)/eco_check.tcl flow/$(DESIGN)/eco_reroute.tcl
 include scripts/checks.mk
 include scripts/power.mk
 include eco/status-lanes/eco.mk
+include fast/fast.mk
 
 # CONTINUOUS INTEGRATION
 # Each signoff run has its own folder, since a run empties the folder it writes to.
@@ -121,6 +132,8 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) eco-status-source
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_status
+	$(MAKE) fast-source
+	signoff run $(FAST_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_fast
 	$(MAKE) place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb --out build/signoff/early
 	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-outline-bad check-floorplan-scan-bad check-scan check-scan-bad

@@ -50,7 +50,8 @@ opt
 
 # LOGIC
 # No adder map, so ABC sees the carry logic as gates and can restructure it for delay.
-set period_ps 941
+# The speed grade synthesizes for its own period.
+set period_ps [expr {[info exists ::env(SYNTH_PERIOD_PS)] ? $::env(SYNTH_PERIOD_PS) : 941}]
 set constraint_file $output_dir/abc.constr
 set constraint [open $constraint_file w]
 puts $constraint "set_driving_cell BUFx2_ASAP7_75t_L"

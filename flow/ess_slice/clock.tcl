@@ -92,7 +92,7 @@ delay_clock aclk [clock_sinks axi_clk] $core_mean BUFx4_ASAP7_75t_L axi_clock_de
 # which gives the SRAM read that time and keeps the hold margin at the macro inputs. The wire's share of
 # the tap is larger at FF, where 60 ps at SS left the east macros 13 ps ahead against 20.
 set macro_sinks [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
-delay_clock macro_clock_driver/A $macro_sinks [expr {$core_mean - 70e-12}] BUFx4_ASAP7_75t_L \
+delay_clock macro_clock_driver/A $macro_sinks [expr {$core_mean - $macro_clock_advance * 1e-12}] BUFx4_ASAP7_75t_L \
     macro_clock_delay
 
 # PASS-THROUGH TREE
@@ -106,31 +106,61 @@ set passthrough_sinks [gated_sinks [$block findInst $passthrough_gate]]
 delay_clock $passthrough_gate/CLK $passthrough_sinks [expr {$core_mean - 25e-12}] BUFx12_ASAP7_75t_L \
     passthrough_clock_delay
 
-# LANE STATE TREES
+# EARLY TREES
 # The level-select decode from each lane's state registers to its select registers is the block's longest
 # path, and the state registers have 78 ps or more to spare as endpoints. Each lane's state gate is taken
-# one level up the tree, off its leaf buffer, so its registers launch one buffer earlier.
-set state_gates {}
-set state_sinks {}
-foreach gate [$block getInsts] {
-    if {![string match {g_lane*u_gate_state.u_cell} [$gate getName]]} continue
-    set clock_pin [$gate findITerm CLK]
+# up the tree, off its leaf buffer, so its registers launch earlier. The speed grade names other cells
+# (early_clock_cells, with the number of levels for each pattern).
+set early_cells {}
+set early_sinks {}
+foreach cell [$block getInsts] {
+    set levels 0
+    foreach {pattern count} $early_clock_cells {
+        if {[string match $pattern [$cell getName]]} {
+            set levels $count
+        }
+    }
+    if {$levels == 0} continue
+    set clock_pin [$cell findITerm CLK]
     set leaf_buffer [[[$clock_pin getNet] getFirstOutput] getInst]
     set upper_net [[$leaf_buffer findITerm A] getNet]
+    for {set level 1} {$level < $levels} {incr level} {
+        set driver [[$upper_net getFirstOutput] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} break
+        set leaf_buffer $driver
+        set upper_net [[$leaf_buffer findITerm A] getNet]
+    }
     $clock_pin disconnect
     $clock_pin connect $upper_net
-    lappend state_gates [$gate getName]
-    lappend state_sinks {*}[gated_sinks $gate]
-    puts "clock: [$gate getName] moved from [$leaf_buffer getName] to [$upper_net getName]"
+    lappend early_cells [$cell getName]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+        lappend early_sinks {*}[gated_sinks $cell]
+    } else {
+        lappend early_sinks [sta::find_pin [$cell getName]/CLK]
+    }
+    puts "clock: [$cell getName] moved from [$leaf_buffer getName] to [$upper_net getName]"
 }
 estimate_parasitics -placement
+
+# LATE TREES
+# A gate named with a lag in late_clock_gates has its tree delayed to that many ps after the core
+# registers' mean, for a stage whose capture registers need the time.
+set late_gates {}
+foreach gate [$block getInsts] {
+    foreach {pattern lag} $late_clock_gates {
+        if {![string match $pattern [$gate getName]]} continue
+        delay_clock [$gate getName]/CLK [gated_sinks $gate] [expr {$core_mean + $lag * 1e-12}] BUFx4_ASAP7_75t_L \
+            [string map {. _ \\ {} [ {} ] {}} [$gate getName]]_late
+        lappend late_gates [$gate getName]
+    }
+}
 
 # EARLY GATED TREES
 # A gate with few registers, such as the packer's word gate, comes out of the tree builder up to 40 ps
 # ahead of the core registers' mean. Each gated tree more than 20 ps ahead is delayed to 10 ps ahead.
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]] || [$gate getName] eq $passthrough_gate
-        || [$gate getName] in $state_gates} continue
+        || [$gate getName] in $early_cells || [$gate getName] in $late_gates} continue
     set sinks [gated_sinks $gate]
     if {[llength $sinks] == 0 || [lindex $sinks 0] ni $core_sinks} continue
     if {[mean_arrival $sinks] < $core_mean - 20e-12} {
@@ -147,7 +177,7 @@ estimate_parasitics -placement
 sta::worst_slack -max
 set arrivals {}
 foreach pin $core_sinks {
-    if {$pin in $state_sinks} continue
+    if {$pin in $early_sinks} continue
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     lappend arrivals [list $pin [$path arrival]]
 }

@@ -67,6 +67,17 @@ set side_pin_layer M4
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# POWER GRID
+# Width, spacing, pitch and offset of each layer's straps above the rails, in um. The M9 straps are the
+# block's supply pins, where the chip's grid lands.
+set grid_straps {
+    M5 {0.12 0.072 5.4 0.300}
+    M6 {0.288 0.096 5.4 0.513}
+    M7 {0.544 4.856 10.8 2.7}
+    M8 {1.6 3.8 10.8 1.9}
+    M9 {1.6 3.8 10.8 4.0}
+}
+
 # ROUTING
 # Against release-1.0's extraction, the global-route estimate was 4 to 10% low in capacitance on nets
 # above 2 fF (record closure-skew-margin).
@@ -87,6 +98,9 @@ set clock_layers M4-M7
 set place_density 0.45
 
 # CLOCK TREE AND HOLD
+set early_clock_cells {g_lane*u_gate_state.u_cell 1}   ;# pattern and levels up the tree
+set late_clock_gates {}              ;# pattern and lag after the core registers' mean, ps
+set macro_clock_advance 70           ;# ps ahead of the core registers' mean at SS
 # Extraction read one scan step's hold 13 ps below the global-route estimate (record closure-skew-margin).
 set hold_margin 10                   ;# ps, above the 8 ps of uncertainty
 
@@ -98,4 +112,10 @@ foreach vt {L SL R} {
     foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
         lappend fill_cells ${base}_ASAP7_75t_$vt
     }
+}
+
+# SPEED GRADE
+# A grade's settings file replaces the settings above where it differs.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
 }

@@ -1,0 +1,27 @@
+FAST_DIR     := fast
+FAST_SOURCE  := build/$(DESIGN)_fast_source
+FAST_BUILD   := build/$(DESIGN)_fast
+FAST_SIGNOFF := signoff/$(DESIGN)_fast.toml
+FAST_FLOW    := BUILD=$(FAST_BUILD) SYNTH_SOURCE=$(FAST_SOURCE) SYNTH_PERIOD_PS=889 \
+                SDC=constraints/$(DESIGN)_fast.func.sdc FLOW_SETTINGS=flow/$(DESIGN)_fast/settings.tcl
+
+.PHONY: fast-source
+
+# SOURCES
+# The grade's function is release 1.2's, so its sources are the ECO's patched copy, with the grade's own
+# modules in place of the released ones.
+$(FAST_SOURCE)/source.stamp: FORCE
+	$(call stamp,$(ECO_SOURCE)/source.stamp $(sort $(wildcard $(FAST_DIR)/rtl/*.sv)))
+
+$(FAST_SOURCE)/rtl/ess_slice.sv: $(FAST_SOURCE)/source.stamp $(ECO_SOURCE)/synth/synth.v
+	rm -rf $(FAST_SOURCE)/rtl $(FAST_SOURCE)/tb
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(FAST_SOURCE)/
+	$(if $(wildcard $(FAST_DIR)/rtl/*.sv),cp $(wildcard $(FAST_DIR)/rtl/*.sv) $(FAST_SOURCE)/rtl/)
+	@touch $@
+
+fast-source: $(FAST_SOURCE)/rtl/ess_slice.sv
+
+# STAGES
+# make fast-STAGE runs the flow's STAGE for the grade in its own folder.
+fast-%: fast-source
+	$(MAKE) --no-print-directory $(FAST_FLOW) $*
