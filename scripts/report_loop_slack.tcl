@@ -14,7 +14,7 @@ proc worst_path {args} {
     }
     set slack [format %.1f [expr {[[lindex $ends 0] slack] * 1e12}]]
     sta::redirect_string_begin
-    report_checks {*}$args -path_delay max -corner ss -group_path_count 1 -fields {} -digits 1
+    report_checks {*}$args -path_delay max -corner ss -group_path_count 1 -sort_by_slack -fields {} -digits 1
     set text [sta::redirect_string_end]
     regexp {Startpoint: (\S+)} $text -> start
     regexp {Endpoint: (\S+)} $text -> finish
@@ -37,11 +37,13 @@ proc data_pins {pattern} {
 # LANE LOOP BY STAGE
 puts "stage $stage, setup at SS, ps"
 set banks [registers {u_column_fetch.even_column* u_column_fetch.odd_column*}]
+set enables [registers u_column_fetch.g_broadcast_enable*]
 foreach lane {0 1} {
     set prefix "g_lane?${lane}?.u_lane"
     set state [registers "${prefix}.state_*"]
     row "lane $lane S0 select" -to [data_pins "${prefix}.sel_*"]
     row "lane $lane S0 from the banks" -from $banks -to [data_pins "${prefix}.sel_*"]
+    row "lane $lane S0 from the enables" -from $enables -to [data_pins "${prefix}.sel_*"]
     row "lane $lane S0 from the state" -from $state -to [data_pins "${prefix}.sel_*"]
     row "lane $lane S1 expand" -to [data_pins "${prefix}.exp_*"]
     row "lane $lane S2 decide" -to [data_pins "${prefix}.dec_*"]
