@@ -25,3 +25,20 @@ fast-source: $(FAST_SOURCE)/rtl/ess_slice.sv
 # make fast-STAGE runs the flow's STAGE for the grade in its own folder.
 fast-%: fast-source
 	$(MAKE) --no-print-directory $(FAST_FLOW) $*
+
+# SIGN-OFF OF THE GRADE
+# The project's checks on the grade's database, each with its own folder, and the power ratios at its period.
+FAST_CHECKS = \
+	scripts/check_vt_share.py $(FAST_BUILD)/final.v || status=1; \
+	scripts/check_gated_flops.py $(FAST_BUILD)/final.v || status=1; \
+	CHECK_DIR=$(FAST_BUILD)/checks/xprop scripts/check_xprop.sh $(FAST_SOURCE) || status=1; \
+	$(MAKE) --no-print-directory $(FAST_FLOW) CHECK_DIR=$(FAST_BUILD)/checks SCAN_STAGE=final \
+	    POWER_DIR=$(FAST_BUILD)/power POWER_REPORTS=$(FAST_BUILD)/power_reports POWER_PERIOD_NS=0.88888 \
+	    -k check-floorplan check-scan check-clock check-power power-reports || status=1
+
+.PHONY: signoff-fast
+signoff-fast: fast-views
+	@status=0; \
+	signoff run $(FAST_SIGNOFF) --out build/signoff/$(DESIGN)_fast $(SIGNOFF_ARGS) || status=1; \
+	$(FAST_CHECKS); \
+	exit $$status

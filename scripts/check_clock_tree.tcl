@@ -45,8 +45,8 @@ proc mean {values} {
 
 # INSERTION AND SKEW
 # Limits of the specification's clocking section, for the registers of each clock at this corner.
-set insertion_limit [dict get {ss 450.0 ff 280.0} $corner]
-set skew_limit [dict get {ss 120.0 ff 70.0} $corner]
+set insertion_limit [dict get $clock_insertion_limit $corner]
+set skew_limit [dict get $register_skew_limit $corner]
 foreach clock {core_clk axi_clk} {
     set values [arrivals [clock_sinks $clock]]
     set mean($clock) [mean $values]

@@ -6,7 +6,7 @@ export BUILD_DIR=${BUILD_DIR:-build/ess_slice}
 export POWER_DIR=${POWER_DIR:-build/power}
 export NUM_THREADS=4
 cells_dir=$FLOW_HOME/platforms/asap7/verilog/stdcell
-period_ns=0.9412
+period_ns=${POWER_PERIOD_NS:-0.9412}
 loads=(full:workload half:half idle:idle)
 start=$SECONDS
 

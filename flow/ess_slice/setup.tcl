@@ -101,6 +101,8 @@ set place_density 0.45
 set early_clock_cells {g_lane*u_gate_state.u_cell 1}   ;# pattern and levels up the tree
 set late_clock_gates {}              ;# pattern and lag after the core registers' mean, ps
 set macro_clock_advance 70           ;# ps ahead of the core registers' mean at SS
+set clock_insertion_limit {ss 450.0 ff 280.0}   ;# latest register, ps
+set register_skew_limit {ss 120.0 ff 70.0}      ;# latest less earliest register of one clock, ps
 # Extraction read one scan step's hold 13 ps below the global-route estimate (record closure-skew-margin).
 set hold_margin 10                   ;# ps, above the 8 ps of uncertainty
 

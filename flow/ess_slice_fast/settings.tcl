@@ -2,7 +2,8 @@
 set func_sdc constraints/ess_slice_fast.func.sdc
 
 # CLOCK TREE AND HOLD
-# With the level one-hot, S0 from the state registers has about 190 ps to spare at the tree and S1 none, so
-# the select gates move one level up instead of the state gates. The broadcast enables launch S0's other
-# half, the copy of the column, and move two levels up to keep that half ahead of the select registers.
-set early_clock_cells {g_lane*u_gate_sel.u_cell 1 u_column_fetch.g_broadcast_enable*_copy_reg 2}
+# With the level one-hot, S0 has over 100 ps to spare from the state registers, and S1 is the tightest
+# stage. No state gate moves up the tree. The expansion and decision registers are clocked late instead,
+# which gives S1 the time and takes it back from S3 through S2.
+set early_clock_cells {}
+set late_clock_gates {g_lane*u_gate_exp.u_cell 25 g_lane*u_gate_dec.u_cell 25}
