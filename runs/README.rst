@@ -224,6 +224,25 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - not applicable
      - not applicable
      - not applicable
+   * - `grade-trial <grade-trial.rst>`_
+     - f5393e1
+     - speed grade at 888.89 ps, release 1.2's RTL, then the one-hot level: placement and the tree
+     - −33.3 ps placed, +0.4 ps at the tree; one-hot −19.6 ps placed
+     - −64.8 ps placed; one-hot −40.5 ps
+     - +10.0 ps (tree estimate)
+     - not routed
+     - not run
+     - 46,270 and 50,463 synthesized cells; 47.84% and 50.01%
+   * - `grade-clock-plan <grade-clock-plan.rst>`_
+     - f644662
+     - speed grade tree plans: select gates and enables early (skew 195 ps), then expansion and
+       decision registers 25 ps late
+     - 0.0 ps at the tree
+     - 0
+     - +9.9 ps (tree estimate)
+     - not routed
+     - not run
+     - register skew 91.1 ps at SS, 66.1 ps at FF; 1,268 hold buffers
 
 ``signoff.csv`` holds the main figures of the latest run of each configuration with ``--record``:
 closure-fanout for ``ess_slice`` and eco-status-lanes for ``ess_slice-status``. The check
