@@ -215,22 +215,24 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 include scripts/views.mk
 
 # SIGN-OFF
-# Both databases of the release are built first: release 1.1's final design and the status-lanes ECO on
-# it. The whole run of the sign-off command and the project's own checks then follow on each. Every part
-# runs even when one fails, and the target fails if any did.
+# The three databases are built first: release 1.1's final design, the status-lanes ECO on it and the
+# speed grade (fast/fast.mk). The whole run of the sign-off command and the project's own checks then
+# follow on each. Every part runs even when one fails, and the target fails if any did.
 OWN_CHECKS := check-floorplan check-xprop check-vt check-gating check-scan check-power check-clock power-reports
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. A release run passes SIGNOFF_ARGS=--release,
 # which applies the release bars and compares the figures with runs/signoff.csv; the two do not go together.
 SIGNOFF_ARGS ?=
 
-signoff: views eco-status
+signoff: views eco-status fast-views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) SCAN_STAGE=final || status=1; \
 	signoff run $(ECO_SIGNOFF) --out build/signoff/$(DESIGN)_status $(SIGNOFF_ARGS) || status=1; \
 	$(ECO_CHECKS); \
-	if [ $$status -ne 0 ]; then echo "make signoff: a check of release 1.1 or of the ECO failed"; fi; \
+	signoff run $(FAST_SIGNOFF) --out build/signoff/$(DESIGN)_fast $(SIGNOFF_ARGS) || status=1; \
+	$(FAST_CHECKS); \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check of release 1.1, of the ECO or of the speed grade failed"; fi; \
 	exit $$status
 
 clean:

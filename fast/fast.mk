@@ -10,7 +10,7 @@ FAST_FLOW    := BUILD=$(FAST_BUILD) SYNTH_SOURCE=$(FAST_SOURCE) SYNTH_PERIOD_PS=
 # SOURCES
 # The grade's function is release 1.2's, so its sources are the ECO's patched copy, with the grade's own
 # modules in place of the released ones.
-$(FAST_SOURCE)/source.stamp: FORCE
+$(FAST_SOURCE)/source.stamp: $(ECO_SOURCE)/source.stamp FORCE
 	$(call stamp,$(ECO_SOURCE)/source.stamp $(sort $(wildcard $(FAST_DIR)/rtl/*.sv)))
 
 $(FAST_SOURCE)/rtl/ess_slice.sv: $(FAST_SOURCE)/source.stamp $(ECO_SOURCE)/synth/synth.v
