@@ -321,8 +321,8 @@ the grade's limits were corrected as below.
        about 94 ps without the early clock, and the loop as a whole has 209 ps
        less, which no new split recovers.
      - high
-     - Logic leaves the loop. The level is held one-hot beside the binary
-       level, so S0 has no decode, and faster carry structures and a later
+     - Logic leaves the loop. The level is held one-hot, as group and offset,
+       beside the binary level, so S0 has no decode, and faster carry structures and a later
        index select follow from placed timing. The early state clock stays
        only where S3 can pay for it. A broadcast register per lane is the
        fallback for the far lane.
@@ -383,8 +383,8 @@ The lesser observations of the same review:
   mean.
 - The power-ratio script still takes the released period of 0.9412 ns and
   must take the grade's period when it runs on the grade.
-- A broadcast register per lane adds 3,780 flops. With the one-hot level's
-  420 flops the block would have 12,009 scan flops, more than 12 chains of
-  1,000 can hold.
+- A broadcast register per lane adds 3,780 flops. With the split one-hot
+  level's 124 flops the block would have 11,713 scan flops, within 3% of what
+  12 chains of 1,000 can hold.
 - The locked testbench has cases aimed at the released carry groups, so a
   new carry structure may need its own tests outside the testbench.

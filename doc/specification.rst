@@ -1106,23 +1106,33 @@ Both SRAM figures rest on the macros' typical-only views, and the second uses
 the released early tap, which is derived again for the grade (see Clock tree
 below).
 
-The grade's first loop change takes the level decode out of S0
-(``fast/rtl/ess_lane.sv``). The lane's state keeps the level one-hot
-(``state_level_hot``, 105 bits) beside the binary level:
+The grade's loop change takes the level decode out of S0
+(``fast/rtl/ess_lane.sv``). The level is split as ρ = 4·group + offset, as
+in the released select, and the lane's state keeps both parts one-hot
+(``state_group_hot``, 27 bits, and ``state_offset_hot``, 4 bits) beside the
+binary level:
 
-- S2 decodes the binary level of the block in flight into ``dec_level_hot``
-  (105 flops).
-- S3 forms the next one-hot level by shifting ``dec_level_hot`` right by the
-  step d(label) of 0, 1, 3 or 6. A level that would fall below zero becomes
-  level 0, as in the binary path. On a load S3 takes the one-hot decode of
-  the loaded level instead.
-- S0 selects T(n, ρ), T(n, ρ−1) and T(n, ρ−3) with one AND-OR over the 105
-  levels each, and has no decode.
+- S2 decodes the binary level of the block in flight into
+  ``dec_group_hot`` and ``dec_offset_hot``.
+- S3 steps both by d(label). A step of 1, 3 or 6 turns the offset back by
+  1, 3 or 2 places and shifts the group down by 0, 1 or 2 with the borrow
+  from the offset. A level that would fall below zero becomes level 0, as in
+  the binary path. On a load S3 takes the decode of the loaded level
+  instead.
+- S0 keeps the released two-level select (a window of seven levels by group,
+  then the three counts by offset), fed from registers instead of a decode.
 
-This adds 210 flops to each lane, 420 for the two lanes, all behind the
-lanes' existing clock gates and about 35 more on each scan chain. The model
-does not change and the labels stay bit-exact. The locked testbench with the
-ECO's bench change passes on this RTL.
+This adds 62 flops to each lane, 124 for the two lanes, all behind the
+lanes' existing clock gates. The model does not change and the labels stay
+bit-exact. The locked testbench with the ECO's bench change passes on this
+RTL.
+
+A first form kept the level one-hot over all 105 levels, so that S0 was a
+single AND-OR. It gave S0 over 170 ps of slack at placement but took about
+4,200 more cells than the released select, and global routing overflowed
+where the column bank meets both lanes' selects. The split form keeps the
+released select's wiring and still leaves S0 about 70 ps at placement (run
+record grade-select).
 
 Further loop changes follow from placed timing of the grade. The candidates
 are faster carry structures for the 113-bit differences and prefix sums, and
@@ -1133,9 +1143,9 @@ stays only where S3 can pay for it.
 The column broadcast reaches both lanes from the bank band under the macros.
 If the far lane's S0 misses on the broadcast wire, a broadcast register per
 lane is the fallback. It adds 3,780 flops, and the fetch must then address
-every word one cycle earlier. Together with the one-hot level the block would
-then have 12,009 scan flops, more than 12 chains of 1,000 can hold, so the
-fallback does not fit the scan target as it stands.
+every word one cycle earlier. Together with the split one-hot level the block
+would then have about 11,700 scan flops, close to the 12,000 that 12 chains of
+1,000 can hold, so the fallback leaves almost no room on the chains.
 
 Clock tree
 ----------

@@ -13,7 +13,7 @@ module ess_lane (
 );
 
   localparam int WIDTH = 112;
-  localparam int LEVELS = 105;
+  localparam int GROUPS = 27;
 
   // Carries into bits 0..WIDTH of a + b + carry_in, given g = a & b and p = a ^ b.
   // Han-Carlson prefix, eight levels deep with about half the cells of Kogge-Stone.
@@ -125,32 +125,49 @@ module ess_lane (
   logic [WIDTH-1:0]  dec_index;
   logic [1:0]        dec_label;
   logic [6:0]        dec_level;
-  logic [LEVELS-1:0] dec_level_hot;
+  logic [GROUPS-1:0] dec_group_hot;
+  logic [3:0]        dec_offset_hot;
   logic              dec_last;
 
   logic [WIDTH-1:0]  state_index;
   logic [6:0]        state_level;
-  logic [LEVELS-1:0] state_level_hot;
+  logic [GROUPS-1:0] state_group_hot;   // level / 4
+  logic [3:0]        state_offset_hot;  // level % 4
 
   // S0 SELECT
-  // The state holds the level one-hot as well, so each count is a single AND-OR over the levels and no
-  // decode sits in this stage. Levels below zero read as zero.
-  logic [17:0] pick0;
-  logic [17:0] pick1;
-  logic [17:0] pick2;
+  // The level is split as rho = 4 * group + offset, and the state holds both parts one-hot, so no decode
+  // sits in this stage. One selection by group takes levels 4*group-3 to 4*group+3, and the offset then
+  // picks rho, rho-1 and rho-3 out of these seven.
+  logic [18*108-1:0] column_padded;
+  logic [18*4-1:0]   upper;            // levels 4*group to 4*group+3
+  logic [18*3-1:0]   lower;            // levels 4*group-3 to 4*group-1
+  logic [18*7-1:0]   window;
+  logic [17:0]       pick0;
+  logic [17:0]       pick1;
+  logic [17:0]       pick2;
+
+  // Group 0 has no lower levels, so levels below zero read as zero.
+  always_comb begin
+    column_padded = {54'd0, column};
+    upper = '0;
+    lower = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      upper = upper | ({72{state_group_hot[g]}} & column_padded[72*g +: 72]);
+    end
+    for (int g = 1; g < GROUPS; g++) begin
+      lower = lower | ({54{state_group_hot[g]}} & column_padded[72*g-54 +: 54]);
+    end
+    window = {upper, lower};
+  end
 
   always_comb begin
     pick0 = '0;
     pick1 = '0;
     pick2 = '0;
-    for (int l = 0; l < LEVELS; l++) begin
-      pick0 = pick0 | ({18{state_level_hot[l]}} & column[18*l +: 18]);
-    end
-    for (int l = 1; l < LEVELS; l++) begin
-      pick1 = pick1 | ({18{state_level_hot[l]}} & column[18*(l-1) +: 18]);
-    end
-    for (int l = 3; l < LEVELS; l++) begin
-      pick2 = pick2 | ({18{state_level_hot[l]}} & column[18*(l-3) +: 18]);
+    for (int k = 0; k < 4; k++) begin
+      pick0 = pick0 | ({18{state_offset_hot[k]}} & window[18*(k+3) +: 18]);
+      pick1 = pick1 | ({18{state_offset_hot[k]}} & window[18*(k+2) +: 18]);
+      pick2 = pick2 | ({18{state_offset_hot[k]}} & window[18*k +: 18]);
     end
   end
 
@@ -245,12 +262,16 @@ module ess_lane (
                | ({WIDTH{fits[3]}} & diff3);
   end
 
-  // The level is decoded here, beside the differences, for the one-hot shift in S3.
-  logic [LEVELS-1:0] exp_level_hot;
+  // The level is decoded here, beside the differences, for the one-hot step in S3.
+  logic [GROUPS-1:0] exp_group_hot;
+  logic [3:0]        exp_offset_hot;
 
   always_comb begin
-    for (int l = 0; l < LEVELS; l++) begin
-      exp_level_hot[l] = exp_level == 7'(l);
+    for (int g = 0; g < GROUPS; g++) begin
+      exp_group_hot[g] = exp_level[6:2] == 5'(g);
+    end
+    for (int k = 0; k < 4; k++) begin
+      exp_offset_hot[k] = exp_level[1:0] == 2'(k);
     end
   end
 
@@ -258,7 +279,8 @@ module ess_lane (
     dec_index <= next_index;
     dec_label <= next_label;
     dec_level <= exp_level;
-    dec_level_hot <= exp_level_hot;
+    dec_group_hot <= exp_group_hot;
+    dec_offset_hot <= exp_offset_hot;
     dec_last <= exp_last;
   end
 
@@ -278,20 +300,48 @@ module ess_lane (
     next_level = under ? 7'd0 : dec_level - 7'(level_step);
   end
 
-  // One-hot level after the step, and of the loaded level. A level that would fall below zero becomes zero.
-  logic [LEVELS-1:0] next_level_hot;
-  logic [LEVELS-1:0] load_level_hot;
+  // One-hot level after the step, and of the loaded level. A step of 1, 3 or 6 turns the offset back by
+  // 1, 3 or 2 and takes the group down by 0, 1 or 2 with the borrow. A level that would fall below zero
+  // becomes zero.
+  logic [3:0]        next_offset_hot;
+  logic [1:0]        group_step;
+  logic [GROUPS-1:0] next_group_hot;
+  logic [GROUPS-1:0] load_group_hot;
+  logic [3:0]        load_offset_hot;
 
   always_comb begin
     case (dec_label)
-      2'd0:    next_level_hot = dec_level_hot;
-      2'd1:    next_level_hot = dec_level_hot >> 1;
-      2'd2:    next_level_hot = dec_level_hot >> 3;
-      default: next_level_hot = dec_level_hot >> 6;
+      2'd0: begin
+        next_offset_hot = dec_offset_hot;
+        group_step = 2'd0;
+      end
+      2'd1: begin
+        next_offset_hot = {dec_offset_hot[0], dec_offset_hot[3:1]};
+        group_step = {1'b0, dec_offset_hot[0]};
+      end
+      2'd2: begin
+        next_offset_hot = {dec_offset_hot[2:0], dec_offset_hot[3]};
+        group_step = {1'b0, ~dec_offset_hot[3]};
+      end
+      default: begin
+        next_offset_hot = {dec_offset_hot[1:0], dec_offset_hot[3:2]};
+        group_step = (dec_offset_hot[0] | dec_offset_hot[1]) ? 2'd2 : 2'd1;
+      end
     endcase
-    next_level_hot[0] = next_level_hot[0] | under;
-    for (int l = 0; l < LEVELS; l++) begin
-      load_level_hot[l] = load_level == 7'(l);
+    case (group_step)
+      2'd0:    next_group_hot = dec_group_hot;
+      2'd1:    next_group_hot = dec_group_hot >> 1;
+      default: next_group_hot = dec_group_hot >> 2;
+    endcase
+    if (under) begin
+      next_group_hot = GROUPS'(1);
+      next_offset_hot = 4'b0001;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      load_group_hot[g] = load_level[6:2] == 5'(g);
+    end
+    for (int k = 0; k < 4; k++) begin
+      load_offset_hot[k] = load_level[1:0] == 2'(k);
     end
   end
 
@@ -299,11 +349,13 @@ module ess_lane (
     if (load) begin
       state_index <= load_index;
       state_level <= load_level;
-      state_level_hot <= load_level_hot;
+      state_group_hot <= load_group_hot;
+      state_offset_hot <= load_offset_hot;
     end else begin
       state_index <= dec_index;
       state_level <= next_level;
-      state_level_hot <= next_level_hot;
+      state_group_hot <= next_group_hot;
+      state_offset_hot <= next_offset_hot;
     end
   end
 

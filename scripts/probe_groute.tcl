@@ -1,0 +1,18 @@
+# Global route of a placed or clocked stage with few congestion iterations, to judge a change at global route.
+source [file join [file dirname [info script]] .. flow ess_slice setup.tcl]
+
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "clock"}]
+load_stage $stage [expr {$stage ne "floorplan" && $stage ne "place"}]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+pin_access
+global_route -congestion_iterations 10 -allow_congestion -verbose \
+    -congestion_report_file [report_file probe_congestion.rpt]
+
+# CONGESTION MAP
+set worst_bin [write_congestion_map $build_dir/probe_congestion.txt 5.4 [split_layers $signal_layers] $route_adjustment]
+puts [format "congestion map: worst 5.4 um bin at %.0f%% of its tracks" [expr {100 * $worst_bin}]]
+write_def $build_dir/probe.def
+save_layout_picture $build_dir/probe.def [report_file probe_congestion.png] $build_dir/probe_congestion.txt
