@@ -243,6 +243,16 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - not routed
      - not run
      - register skew 91.1 ps at SS, 66.1 ps at FF; 1,268 hold buffers
+   * - `grade-select <grade-select.rst>`_
+     - b90042a (flat), 4e71197 (split)
+     - speed grade S0 select: the flat one-hot's global route did not converge (stopped); group and
+       offset one-hot judged at placement and by a global-route probe
+     - +2.2 ps placed (flat −19.6 ps)
+     - 0 placed (flat −40.5 ps)
+     - not read
+     - probe at placement: 0 (flat 41 edges)
+     - not run
+     - 46,548 synthesized cells (flat 50,463); 48.19% (flat 50.01%)
 
 ``signoff.csv`` holds the main figures of the latest run of each configuration with ``--record``:
 closure-fanout for ``ess_slice`` and eco-status-lanes for ``ess_slice-status``. The check
