@@ -20,7 +20,7 @@ $(VIEWS)/$(DESIGN).spef: $(BUILD)/final.odb
 
 # The functional session also writes the abstract and both netlists.
 $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v &: \
-		$(VIEW_INPUTS) constraints/$(DESIGN).func.sdc
+		$(VIEW_INPUTS) $(SDC)
 	@mkdir -p $(BUILD)/logs
 	VIEW_MODE=func $(OPENROAD) flow/$(DESIGN)/views.tcl > $(BUILD)/logs/views_func.log 2>&1 || \
 	    { tail -n 20 $(BUILD)/logs/views_func.log; exit 1; }

@@ -31,7 +31,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
     # CONSTRAINTS
     # One mode a session, written out whole, so the view needs none of the sign-off tool's procedures.
     set mode $::env(VIEW_MODE)
-    read_sdc constraints/$design.$mode.sdc
+    read_sdc [expr {$mode eq "func" ? $func_sdc : "constraints/$design.$mode.sdc"}]
     write_sdc -no_timestamp $view_dir/$design.$mode.sdc
 
     # ABSTRACT AND NETLISTS
