@@ -133,6 +133,7 @@ ci:
 	$(MAKE) eco-status-source
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_status
 	$(MAKE) fast-source
+	$(MAKE) check-lane-level check-lane-level-bad
 	signoff run $(FAST_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_fast
 	$(MAKE) place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb --out build/signoff/early

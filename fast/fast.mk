@@ -26,12 +26,37 @@ fast-source: $(FAST_SOURCE)/rtl/ess_slice.sv
 fast-%: fast-source
 	$(MAKE) --no-print-directory $(FAST_FLOW) $*
 
+# LANE LEVEL
+# A testbench of the lane alone checks the one-hot levels and the select by hierarchical reference, which the
+# bench must not use.
+.PHONY: check-lane-level check-lane-level-bad
+
+check-lane-level: fast-source
+	CHECK_DIR=$(CHECK_DIR)/lane_level scripts/check_lane_level.sh $(FAST_SOURCE)
+
+# The case inverts bit 1 of the constant that group 19 of the load decode compares with, so a level of 68 to
+# 71 loads two group bits and one of 76 to 79 none. The check must fail, and on the one-hot.
+check-lane-level-bad: fast-source
+	@rm -rf $(CHECK_DIR)/lane_level_bad
+	@mkdir -p $(CHECK_DIR)/lane_level_bad
+	@cp -r $(FAST_SOURCE)/rtl $(CHECK_DIR)/lane_level_bad/
+	@patch -s -p1 -d $(CHECK_DIR)/lane_level_bad < tests/cases/lane_level/load_group_decode.patch
+	@if CHECK_DIR=$(CHECK_DIR)/lane_level_bad/sim scripts/check_lane_level.sh $(CHECK_DIR)/lane_level_bad \
+	    > $(CHECK_DIR)/lane_level_bad/check.log 2>&1; then \
+	    echo "check_lane_level passed a load decode with group 19 on group 17"; exit 1; \
+	fi
+	@grep -m 3 -E "^FAIL check_lane_level: state_group_hot .* (is not the decode|bits set)" \
+	    $(CHECK_DIR)/lane_level_bad/check.log || \
+	    { echo "check_lane_level failed, but not on the one-hot group"; tail -n 5 $(CHECK_DIR)/lane_level_bad/check.log; exit 1; }
+	@echo "check_lane_level rejected the load decode mutant"
+
 # SIGN-OFF OF THE GRADE
 # The project's checks on the grade's database, each with its own folder, and the power ratios at its period.
 FAST_CHECKS = \
 	scripts/check_vt_share.py $(FAST_BUILD)/final.v || status=1; \
 	scripts/check_gated_flops.py $(FAST_BUILD)/final.v || status=1; \
 	CHECK_DIR=$(FAST_BUILD)/checks/xprop scripts/check_xprop.sh $(FAST_SOURCE) || status=1; \
+	CHECK_DIR=$(FAST_BUILD)/checks/lane_level scripts/check_lane_level.sh $(FAST_SOURCE) || status=1; \
 	$(MAKE) --no-print-directory $(FAST_FLOW) CHECK_DIR=$(FAST_BUILD)/checks SCAN_STAGE=final \
 	    POWER_DIR=$(FAST_BUILD)/power POWER_REPORTS=$(FAST_BUILD)/power_reports POWER_PERIOD_NS=0.88888 \
 	    -k check-floorplan check-scan check-clock check-power power-reports || status=1
