@@ -729,6 +729,53 @@ macro, so the port timing above does not rest on them. The IR drop and the
 power do. The kit gives no layout for them, and the chip's LVS and DRC must
 treat their cells as black boxes, as the block's sign-off did.
 
+Speed grade 1.125 GHz
+=====================
+
+The speed grade for 144 GBd is a second build of the block with release
+1.2's ports, pins, outline and cycle behaviour (see *ess_slice interface*,
+Speed grade 1.125 GHz). It has no parameter. The chip takes the grade's
+own views in place of the released ones, and its sign-off configuration
+(``signoff/ess_slice_fast.toml``) checks them. The grade is not signed off,
+and none of its views has been released, so the figures below are plans
+and estimates.
+
+An integrator changes the clocks to 888.89 ps for ``clk`` and 1,777.78 ps
+for ``aclk``, and the reset budgets to half a period (444 and 889 ps). Every
+other external delay keeps its value in picoseconds (420, 375, 500 and
+940 ps), so the neighbours keep their budgets.
+
+The M9 supply straps, and so the points where the chip's grid lands, are
+those of the table above. Below M9 the grade's grid differs in two layers:
+its M5 straps stand 2.448 um further east (offset 2.748 um, still every
+5.4 um), so that a pair lies just inside each side of the pass-through
+channel, and its M8 straps repeat every 5.4 um instead of 10.8 um. M6, M7
+and M9 are unchanged, and so is the number of M5 to M7 tracks the grid takes.
+
+.. list-table:: Static drop budget per rail at 144 GBd
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Share
+     - ``VDD``
+     - ``VSS``
+   * - chip's grid, released grid at 6% more current (estimate)
+     - 0.92%
+     - 0.87%
+   * - block, limit of the grade
+     - 1.08%
+     - 1.08%
+   * - block, grade's grid on release-1.1's database at 941.18 ps
+     - 0.65%
+     - 0.69%
+
+The last row is sign-off's ``ir`` check on release-1.1's routed database
+with only the grid rebuilt (run record grade-grid). Scaled to the grade's
+current it gives about 0.75 to 0.80% per rail, an estimate until the
+grade's own routed database is judged. Power at the workload is expected
+to rise about 6% with the clock, to about 54 mW at TT (estimate, with the
+SRAMs' typical-only views).
+
 Open items
 ==========
 

@@ -253,6 +253,15 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - probe at placement: 0 (flat 41 edges)
      - not run
      - 46,548 synthesized cells (flat 50,463); 48.19% (flat 50.01%)
+   * - `grade-grid <grade-grid.rst>`_
+     - 1d5614b, grid rebuilt on release 1.1's database
+     - speed grade grid below M9: drop split by layer, M5 moved 51 tracks east and M8 at 5.4 um
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not run
+     - static drop 0.651% and 0.691% on release 1.1's database (1.127% and 1.176% released)
 
 ``signoff.csv`` holds the main figures of the latest run of each configuration with ``--record``:
 closure-fanout for ``ess_slice`` and eco-status-lanes for ``ess_slice-status``. The check
