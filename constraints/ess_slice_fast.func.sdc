@@ -1,6 +1,7 @@
 # CLOCKS
 # Speed grade at 144 GBd, symbol rate over 128
-set core_period 888.89
+# The period of 888.888 ps is rounded down, because sign-off holds the constraint to the 0.88888 ns of the grade's limits.
+set core_period 888.88
 create_clock -name core_clk -period $core_period [get_ports clk]
 
 # The AXI clock comes from the same divider as the core clock, so it is written as exactly twice the core period.

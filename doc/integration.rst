@@ -740,8 +740,9 @@ own views in place of the released ones, and its sign-off configuration
 and none of its views has been released, so the figures below are plans
 and estimates.
 
-An integrator changes the clocks to 888.89 ps for ``clk`` and 1,777.78 ps
-for ``aclk``, and the reset budgets to half a period (444 and 889 ps). Every
+An integrator changes the clocks to 1.125 GHz for ``clk`` and 562.5 MHz for
+``aclk`` (888.88 and 1,777.76 ps in the constraints, rounded down), and the
+reset budgets to half a period (444 and 889 ps). Every
 other external delay keeps its value in picoseconds (420, 375, 500 and
 940 ps), so the neighbours keep their budgets.
 

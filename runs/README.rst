@@ -265,12 +265,13 @@ figure on a path through a macro is an estimate. Each run has a record beside th
    * - `grade-route <grade-route.rst>`_
      - 4e71197, released grid
      - speed grade through detailed route; the ECO stage stopped on new router markers, final
-       database written from the routed one
+       database written from the routed one; sign-off on it: SIGNOFF FAIL (ir, slack, clocks,
+       electrical, sdc, record)
      - −40.3 ps at global route; −48.0 ps extracted
      - −203.2 ps extracted
      - −8.0 ps extracted
      - 0 after 15 extra iterations; 0 router markers after 1 h 54 min
-     - not run
+     - passed
      - 658,299 um of wire (release 1.1 545,819 um); register skew 89.8 ps SS, 65.4 ps FF
 
 ``signoff.csv`` holds the main figures of the latest run of each configuration with ``--record``:

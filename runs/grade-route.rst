@@ -1,6 +1,6 @@
-=============================
+========================
 Speed grade: first route
-=============================
+========================
 
 The grade with the group and offset one-hot (record grade-select) and the second clock plan
 (record grade-clock-plan) was built from synthesis to detailed routing at commit 4e71197 with
@@ -134,6 +134,48 @@ from the east edge to lane 0's select, the last gate drives 17.2 fF to the count
 count register is clocked 42.7 ps before the one-hot register. Six data pins and two leaf-buffer
 inputs of the tree (324 ps) miss the 320 ps slew limit, the worst again on the broadcast
 (490 ps).
+
+Sign-off of the routed database
+===============================
+
+``signoff run signoff/ess_slice_fast.toml`` on that final database (no ``--record``)::
+
+    SIGNOFF FAIL ess_slice_fast (not signed off): 24 passed; failed: ir, slack, clocks, electrical, sdc, record; not applicable: antenna, rebuilt, levels, faults
+
+It passed ``frozen`` (ports, pins, pin order and outline of release 1.1's database), placement,
+routing, drc, lvs, equivalence, gate-level simulation, crossings, bench, coverage and mutants. The
+failures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - check
+     - figure
+     - cause
+   * - slack
+     - setup at SS −48.0 ps, 11 endpoints, TNS −203.2 ps; hold at FF −8.0 ps on one scan input
+       (``lattice_macro_address[25]`` to ``odd_column[1789]/SI``)
+     - S0 paths of the split lanes (above); the hold miss is what the ECO stage's swaps mend
+   * - electrical
+     - 8 pins over 320 ps of slew at SS, worst 489.9 ps on the broadcast
+     - long broadcast wires driven by X1 cells
+   * - clocks
+     - 53 of 7,934 clock pins over 60 ps of slew at TT, worst 154.6 ps at
+       ``g_lane[0].u_lane.sel_level[6]_reg/CLK``
+     - that pin is a leaf of lane 0's select gate, whose registers lie from x = 40 to 200 um
+   * - ir
+     - 1.169% on ``VDD`` at (79.6, 79.1), 1.509% on ``VSS`` at (79.5, 154.4), limit 1.08%
+     - the released grid; the grid of record grade-grid is set for the next build
+   * - sdc
+     - clock periods of 0.88889 and 1.77778 ns against 0.88888 and 1.77776 ns
+     - the constraints wrote 888.89 ps; they now write 888.88 ps
+   * - record
+     - no row of ``ess_slice_fast`` in ``runs/signoff.csv``
+     - no ``--record`` run yet
+
+Sign-off read 55.57 mW at the workload at TT (estimate, typical-only SRAM views) and 7,313 um² of
+cells. The project's own checks were not run on this database.
 
 Next
 ====
