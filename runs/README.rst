@@ -273,6 +273,16 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - 0 after 15 extra iterations; 0 router markers after 1 h 54 min
      - passed
      - 658,299 um of wire (release 1.1 545,819 um); register skew 89.8 ps SS, 65.4 ps FF
+   * - `grade-placement <grade-placement.rst>`_
+     - f7a2e29 floorplan, placement trials
+     - speed grade lane placement: the one-hot registers at their loads and the placer run again
+       round them; judged by a global-route probe with ideal clocks
+     - +15.0 ps placed (−10.9 ps before); probe: S0 +59.3 ps or more, S1 −37.8 ps
+     - not read
+     - not read
+     - probe: 0, worst bin 77% (94% before)
+     - not run
+     - track usage 22.72% at the probe (24.88% before)
 
 ``signoff.csv`` holds the main figures of the latest run of each configuration with ``--record``:
 closure-fanout for ``ess_slice`` and eco-status-lanes for ``ess_slice-status``. The check

@@ -16,3 +16,15 @@ set worst_bin [write_congestion_map $build_dir/probe_congestion.txt 5.4 [split_l
 puts [format "congestion map: worst 5.4 um bin at %.0f%% of its tracks" [expr {100 * $worst_bin}]]
 write_def $build_dir/probe.def
 save_layout_picture $build_dir/probe.def [report_file probe_congestion.png] $build_dir/probe_congestion.txt
+
+# LOOP TIMING
+# With PROBE_TIMING set, the lane loop table of report_loop_slack.tcl is read from the global route.
+if {[info exists ::env(PROBE_TIMING)]} {
+    estimate_parasitics -global_routing
+    set_case_analysis 0 [get_ports scan_en]
+    set loop_table [file join [file dirname [info script]] report_loop_slack.tcl]
+    set file [open $loop_table]
+    set text [read $file]
+    close $file
+    eval [string range $text [string first "# WORST PATH OF A GROUP" $text] end]
+}

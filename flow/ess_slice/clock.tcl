@@ -32,6 +32,66 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30
 
+# LONG CLOCK NETS
+# Where a gate's registers lie far apart, a net of its tree can reach loads 100 um from its buffer, and the
+# clock slew there went past 150 ps at TT. Loads further than clock_net_span from the buffer are taken in
+# groups of loads within 30 um of the furthest one, and each group gets a BUFx4 at its centre.
+set split_buffers 0
+if {$clock_net_span > 0} {
+    set span [expr {round($clock_net_span * [$block getDbUnitsPerMicron])}]
+    set group_size [expr {round(30 * [$block getDbUnitsPerMicron])}]
+    set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance > $span} {
+                lappend far [list $distance $x $y $iterm]
+            }
+        }
+        set far [lsort -integer -decreasing -index 0 $far]
+        while {[llength $far] > 0} {
+            lassign [lindex $far 0] distance far_x far_y
+            set group {}
+            set rest {}
+            foreach load $far {
+                lassign $load distance x y
+                if {abs($x - $far_x) + abs($y - $far_y) <= $group_size} {
+                    lappend group $load
+                } else {
+                    lappend rest $load
+                }
+            }
+            set far $rest
+            set name clock_split_$split_buffers
+            set buffer [odb::dbInst_create $block $buffer_master $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            $output setSigType CLOCK
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                lassign $load distance x y iterm
+                $iterm disconnect
+                $iterm connect $output
+                incr sum_x $x
+                incr sum_y $y
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            incr split_buffers
+        }
+    }
+    puts "clock: $split_buffers buffers on clock nets longer than $clock_net_span um"
+}
+
 # EARLY MACRO TAP
 # A BUFx12 beside the clock port drives a BUFx12 at the centre of the macros' clock pins, which drives one
 # BUFx8 at each pin. Placed at the macros' centre alone, the first buffer hung 100 um of wire on the port's

@@ -10,6 +10,74 @@ set_thread_count 4
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+
+# FANOUT PLACEMENT
+# A register named in fanout_placed_registers moves to the median of the gates it drives, through any
+# buffers and inverters, and each of those buffers to the median of its own gates. The placer keeps a
+# small group of registers with wide fanout together, away from loads that lie along the column.
+proc fanout_gates {inst} {
+    set gates {}
+    set buffers {}
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$term getNet] getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set master [[$load getInst] getMaster]
+            if {[regexp {^(BUF|INV)} [$master getName]]} {
+                lappend buffers [$load getInst]
+            } elseif {![$master isSequential]} {
+                lappend gates [$load getInst]
+            }
+        }
+    }
+    foreach buffer $buffers {
+        set below [fanout_gates $buffer]
+        move_to_median $buffer $below
+        lappend gates {*}$below
+    }
+    return $gates
+}
+
+proc move_to_median {inst gates} {
+    if {[llength $gates] == 0} {
+        return
+    }
+    set xs {}
+    set ys {}
+    foreach gate $gates {
+        lassign [$gate getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set middle [expr {[llength $gates] / 2}]
+    $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+}
+
+set moved {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $fanout_placed_registers {
+        if {[regexp $pattern $name]} {
+            move_to_median $inst [fanout_gates $inst]
+            $inst setPlacementStatus FIRM
+            lappend moved $inst
+            break
+        }
+    }
+}
+# The placer then runs again with those registers held, so that the logic of the loop gathers round them.
+if {[llength $moved] > 0} {
+    puts "fanout placement: [llength $moved] registers moved"
+    global_placement -timing_driven -routability_driven -density $place_density
+    foreach inst $moved {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 stitch_scan_chains
 estimate_parasitics -placement
 

@@ -96,10 +96,12 @@ set clock_layers M4-M7
 # At 0.60 the placer left the east third of the core empty and packed the centre, where the column
 # broadcast crosses the pass-through channel, beyond what detailed routing could clear.
 set place_density 0.45
+set fanout_placed_registers {}      ;# regular expressions of register names
 
 # CLOCK TREE AND HOLD
 set early_clock_cells {g_lane*u_gate_state.u_cell 1}   ;# pattern and levels up the tree
 set late_clock_gates {}              ;# pattern and lag after the core registers' mean, ps
+set clock_net_span 0                 ;# um from a clock buffer beyond which its loads get their own buffer, 0 for none
 set macro_clock_advance 70           ;# ps ahead of the core registers' mean at SS
 set clock_insertion_limit {ss 450.0 ff 280.0}   ;# latest register, ps
 set register_skew_limit {ss 120.0 ff 70.0}      ;# latest less earliest register of one clock, ps

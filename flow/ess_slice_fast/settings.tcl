@@ -1,12 +1,20 @@
 # CONSTRAINTS
 set func_sdc constraints/ess_slice_fast.func.sdc
 
+# PLACEMENT
+# The placer kept each lane's one-hot registers in a corner with the rest of its level logic, up to 90 um
+# from the select gates they drive along the column. Placed at their loads, and the placer run again round
+# them, the lanes' S0 gained 60 to 100 ps at global route (record grade-placement).
+set fanout_placed_registers {{^g_lane\[\d\]\.u_lane\.state_(group|offset)_hot\[\d+\]_reg$}}
+
 # CLOCK TREE AND HOLD
-# With the level one-hot, S0 has over 100 ps to spare from the state registers, and S1 is the tightest
-# stage. No state gate moves up the tree. The expansion and decision registers are clocked late instead,
-# which gives S1 the time and takes it back from S3 through S2.
+# With the one-hots at their loads, S0 and S3 keep 60 ps or more at global route and S1 and S2 are the
+# tightest stages. No state gate moves up the tree. The expansion registers are clocked 35 ps late for S1,
+# and the decision registers 40 ps late, so that S2 keeps its time and S3 gives it back.
 set early_clock_cells {}
-set late_clock_gates {g_lane*u_gate_exp.u_cell 25 g_lane*u_gate_dec.u_cell 25}
+set late_clock_gates {g_lane*u_gate_exp.u_cell 35 g_lane*u_gate_dec.u_cell 40}
+# The level and state registers of a lane are far from its datapath, so its gates' trees span the core.
+set clock_net_span 40
 
 # POWER GRID
 # Most of the released drop lay in the rails and via stacks at the north end of the pass-through
