@@ -33,9 +33,11 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30
 
 # LONG CLOCK NETS
-# Where a gate's registers lie far apart, a net of its tree can reach loads 100 um from its buffer, and the
-# clock slew there went past 150 ps at TT. Loads further than clock_net_span from the buffer are taken in
-# groups of loads within 30 um of the furthest one, and each group gets a BUFx4 at its centre.
+# Where a gate's registers lie far apart, a leaf net of its tree can reach registers 100 um from its buffer,
+# and the clock slew there went past 150 ps at TT. Registers further than clock_net_span from the buffer
+# are taken in groups within 30 um of the furthest one, and each group gets a BUFx4 at its centre. Buffers
+# and gates far down a trunk stay as the tree builder left them, because delaying a whole branch put
+# hundreds of registers more than 10 ps ahead of the rest, each of which then took a delay buffer below.
 set split_buffers 0
 if {$clock_net_span > 0} {
     set span [expr {round($clock_net_span * [$block getDbUnitsPerMicron])}]
@@ -48,7 +50,8 @@ if {$clock_net_span > 0} {
         lassign [[$driver getInst] getLocation] driver_x driver_y
         set far {}
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
             lassign [[$iterm getInst] getLocation] x y
             set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
             if {$distance > $span} {
@@ -89,7 +92,7 @@ if {$clock_net_span > 0} {
             incr split_buffers
         }
     }
-    puts "clock: $split_buffers buffers on clock nets longer than $clock_net_span um"
+    puts "clock: $split_buffers buffers in front of registers more than $clock_net_span um from their leaf buffer"
 }
 
 # EARLY MACRO TAP
