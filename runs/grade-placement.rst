@@ -117,3 +117,40 @@ of lane 0's gated trees that reached registers up to 113 um from their buffer, w
 registers and datapath lie far apart. That is still so with D. The tree stage now splits such nets:
 loads further than ``clock_net_span`` (40 um in the grade, none in the released design) from their
 buffer are taken in groups within 30 um of the furthest one, each behind a ``BUFx4`` at its centre.
+
+Tree and global route
+=====================
+
+``make fast-groute NUM_THREADS=8`` at commit 41e449a took the placement D through the tree and global
+route. The tree stage put 24 split buffers in front of far registers and ended at +0.1 ps setup and
++9.9 ps hold after repair, with 1,191 hold buffers. Its loop table (placement estimate, propagated
+clocks)::
+
+    lane 0 S0 from the enables       37.0
+    lane 0 S0 from the state         81.7
+    lane 0 S1 expand                  3.9
+    lane 0 S2 decide                  1.9
+    lane 0 S3 state                  78.9
+    lane 1 S0 from the enables       13.2
+    lane 1 S0 from the state          4.8
+    lane 1 S1 expand                 10.3
+    lane 1 S2 decide                  0.1
+    lane 1 S3 state                  48.0
+
+Global route needed no overflow iterations beyond the first pass and used 27.95% of the tracks
+(31.78% in record grade-route), with 676,094 um of wire against 763,705 um. After the stage's repairs
+it read +30.4 ps setup and +10.0 ps hold, where the first route had read −40.3 ps::
+
+    wns 30.4 ps
+    hold wns 10.0 ps
+    30.4  g_lane[1].u_lane.sel_count1[11]_reg/QN -> g_lane[1].u_lane.exp_sum3[97]_reg/D
+    30.7  g_lane[0].u_lane.exp_index[3]_reg/QN -> g_lane[0].u_lane.dec_index[5]_reg/D
+    30.8  u_column_fetch.g_broadcast_enable[1].g_word[4].odd_copy_reg/QN -> g_lane[1].u_lane.sel_count2[15]_reg/D
+
+The tree misses the project's own targets of ``make check-clock``. On the tree's database (placement
+estimate) the latest core register arrives at 472.3 ps at SS against 450 ps, and the register skew at
+FF is 78.7 ps against 70 ps (119.3 ps at SS against 120 ps). The latest registers are lane 0's decision
+registers behind the split buffers, for example ``dec_level[1]``: its split buffer sits with the level
+registers at the east edge, 79 um from the leaf buffer, and adds 52.6 ps on top of the decision gate's
+40 ps lag. These registers start S3, which keeps 48 ps or more, so the lateness costs no setup, but the
+limits stand and the tree for the grade must be planned again (next run).
