@@ -283,6 +283,16 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - probe: 0, worst bin 77% (94% before)
      - not run
      - track usage 22.72% at the probe (24.88% before)
+   * - `grade-closure <grade-closure.rst>`_
+     - 41e449a
+     - speed grade through detailed route, ECO stage and sign-off: SIGNOFF FAIL (ir, record);
+       project checks fail on the tree targets and the floorplan utilization
+     - +2.3 ps extracted
+     - 0
+     - +0.3 ps extracted
+     - 0 router markers after 1 h 46 min
+     - passed
+     - static drop 1.097% VDD (limit 1.08%), 1.072% VSS; 55.05 mW (estimate); SLVT 20.1%
 
 ``signoff.csv`` holds the main figures of the latest run of each configuration with ``--record``:
 closure-fanout for ``ess_slice`` and eco-status-lanes for ``ess_slice-status``. The check
