@@ -74,7 +74,10 @@ Sign-off
   grade grid had read 0.651% and 0.691% (record grade-grid). The grade draws about the same power, so
   the difference lies in the placement: the select of both lanes now sits under the banks, where the
   current gathers in the rails below the macro row.
-- ``record``: ``runs/signoff.csv`` had no row of ``ess_slice_fast``. A ``--record`` run followed.
+- ``record``: ``runs/signoff.csv`` had no row of ``ess_slice_fast``. A ``--record`` run on the same
+  database (``--out build/signoff/ess_slice_fast_rec``) wrote the grade's 20 figures there and gave::
+
+      SIGNOFF FAIL ess_slice_fast (not signed off): 28 passed; failed: ir; not applicable: antenna, rebuilt, levels, faults, record
 
 Project checks
 ==============
