@@ -295,5 +295,6 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - static drop 1.097% VDD (limit 1.08%), 1.072% VSS; 55.05 mW (estimate); SLVT 20.1%
 
 ``signoff.csv`` holds the main figures of the latest run of each configuration with ``--record``:
-closure-fanout for ``ess_slice`` and eco-status-lanes for ``ess_slice-status``. The check
+closure-fanout for ``ess_slice``, eco-status-lanes for ``ess_slice-status`` and grade-closure for
+``ess_slice_fast``. The check
 ``record`` holds later runs within 2% of them.
