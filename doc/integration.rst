@@ -750,8 +750,11 @@ The M9 supply straps, and so the points where the chip's grid lands, are
 those of the table above. Below M9 the grade's grid differs in two layers:
 its M5 straps stand 2.448 um further east (offset 2.748 um, still every
 5.4 um), so that a pair lies just inside each side of the pass-through
-channel, and its M8 straps repeat every 5.4 um instead of 10.8 um. M6, M7
-and M9 are unchanged, and so is the number of M5 to M7 tracks the grid takes.
+channel, and its M8 straps repeat every 5.4 um instead of 10.8 um. The
+channel inside each lattice pair (x = 48.4 to 58.4 um and 129.9 to 139.8 um)
+has two more M5 pairs, 2.688 um either side of the pair at its centre, so
+that no row end there is more than 2.5 um of rail from a strap, at a cost
+of 32 M5 tracks in those channels. M6, M7 and M9 are unchanged.
 
 .. list-table:: Static drop budget per rail at 144 GBd
    :header-rows: 1

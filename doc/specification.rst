@@ -998,6 +998,13 @@ The grade's ``[frozen]`` table starts from release 1.1's final database
 outline, so sign-off fails on a pin that moves. The design review of the
 grade's plan is in *ess_slice design review*.
 
+The grade's RTL was frozen at 48.19% utilization in that outline, counted
+as for the released design (standard cells and macros over the core, scan
+flops in). The one-hot levels and synthesis at the shorter period put it
+2.2 points above the released 46%. The outline cannot grow, so 48.19%
+(``utilization`` of the grade's settings) is the figure from which a later
+RTL change of the grade may move by two points.
+
 Clocks
 ------
 

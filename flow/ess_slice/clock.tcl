@@ -26,6 +26,80 @@ foreach inst [$block getInsts] {
     }
 }
 
+# CLOCK GATE COPIES
+# A gate named in clock_gate_copies whose registers lie in two places builds one tree across both, and its
+# far registers came out 50 to 90 ps after the gate's mean at SS. Registers further than the given span from
+# the median of the gate's registers are taken in groups within 30 um of the furthest one, and each group
+# gets its own copy of the gate at its centre, on the same enable and test enable.
+set gate_copies 0
+foreach gate [$block getInsts] {
+    set span 0
+    foreach {pattern distance} $clock_gate_copies {
+        if {[string match $pattern [$gate getName]]} {
+            set span [expr {round($distance * [$block getDbUnitsPerMicron])}]
+        }
+    }
+    if {$span == 0 || ![string match ICG* [[$gate getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list {*}[[$iterm getInst] getLocation] $iterm]
+        }
+    }
+    set median_x [lindex [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] 0]
+    set median_y [lindex [lsort -integer -index 1 $loads] [expr {[llength $loads] / 2}] 1]
+    set far {}
+    foreach load $loads {
+        lassign $load x y iterm
+        set distance [expr {abs($x - $median_x) + abs($y - $median_y)}]
+        if {$distance > $span} {
+            lappend far [list $distance $x $y $iterm]
+        }
+    }
+    set far [lsort -integer -decreasing -index 0 $far]
+    set group_size [expr {round(30 * [$block getDbUnitsPerMicron])}]
+    set index 0
+    while {[llength $far] > 0} {
+        lassign [lindex $far 0] distance far_x far_y
+        set group {}
+        set rest {}
+        foreach load $far {
+            lassign $load distance x y
+            if {abs($x - $far_x) + abs($y - $far_y) <= $group_size} {
+                lappend group $load
+            } else {
+                lappend rest $load
+            }
+        }
+        set far $rest
+        set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$index]
+        set output [odb::dbNet_create $block [$gate getName]_copy${index}_clk]
+        $output setSigType CLOCK
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$copy findITerm GCLK] connect $output
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load distance x y iterm
+            $iterm disconnect
+            $iterm connect $output
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $copy setPlacementStatus PLACED
+        puts "clock: [$copy getName] for [llength $group] registers of [$gate getName]"
+        incr index
+        incr gate_copies
+    }
+}
+if {$gate_copies > 0} {
+    global_connect
+    detailed_placement
+}
+
 # CLOCK TREE
 # Leaf clusters of at most 16 sinks within 30 um keep the column registers' leaf slew down, because each
 # column word's registers are spread across the band.
@@ -150,6 +224,77 @@ set core_mean [mean_arrival $core_sinks]
 # at SS. Every AXI register talks to core registers in the same cycle, so its root is delayed to the core
 # tree's mean arrival.
 delay_clock aclk [clock_sinks axi_clk] $core_mean BUFx4_ASAP7_75t_L axi_clock_delay
+
+# REGISTER TREE
+# The tree builder gives the registers without a gate a tree of their own. In the grade's first routed
+# build, extraction read that tree 27.5 ps earlier at SS than the estimate here, against 5 ps for the
+# gated trees, which put the port registers 34 ps ahead of the mean. With register_tree_lag set, the
+# root of that tree is delayed to that many ps after the core registers' mean.
+if {$register_tree_lag ne ""} {
+    set ungated {}
+    foreach pin $core_sinks {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set path {}
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                set path {}
+                break
+            }
+            lappend path $inst
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+        if {[llength $path] > 0} {
+            lappend ungated [list $pin $path]
+        }
+    }
+    # the lowest buffer above every ungated register
+    set root ""
+    foreach inst [lindex $ungated 0 1] {
+        set shared 1
+        foreach entry $ungated {
+            if {$inst ni [lindex $entry 1]} {
+                set shared 0
+                break
+            }
+        }
+        if {$shared} {
+            set root $inst
+            break
+        }
+    }
+    if {$root eq ""} {
+        error "clock: the registers without a gate share no buffer"
+    }
+    set nets [list [[$root findITerm Y] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match ICG* $master]} {
+                error "clock: [$root getName] drives clock gates as well as the registers without a gate"
+            }
+            if {[regexp {^BUF} $master]} {
+                set output [[[$iterm getInst] findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            }
+        }
+    }
+    set ungated_pins {}
+    foreach entry $ungated {
+        lappend ungated_pins [lindex $entry 0]
+    }
+    puts "clock: [llength $ungated_pins] registers without a gate below [$root getName]"
+    delay_clock [$root getName]/A $ungated_pins [expr {$core_mean + $register_tree_lag * 1e-12}] BUFx4_ASAP7_75t_L \
+        register_clock_delay
+}
 
 # Delay buffers in front of the macro tap bring the macros to 70 ps ahead of the core registers' mean at SS,
 # which gives the SRAM read that time and keeps the hold margin at the macro inputs. The wire's share of

@@ -102,6 +102,8 @@ set fanout_placed_registers {}      ;# regular expressions of register names
 set early_clock_cells {g_lane*u_gate_state.u_cell 1}   ;# pattern and levels up the tree
 set late_clock_gates {}              ;# pattern and lag after the core registers' mean, ps
 set clock_net_span 0                 ;# um from a clock buffer beyond which its loads get their own buffer, 0 for none
+set clock_gate_copies {}             ;# pattern and um from the median of a gate's registers beyond which they get a copy of the gate
+set register_tree_lag {}             ;# ps after the core registers' mean for the registers without a gate, empty to leave
 set macro_clock_advance 70           ;# ps ahead of the core registers' mean at SS
 set clock_insertion_limit {ss 450.0 ff 280.0}   ;# latest register, ps
 set register_skew_limit {ss 120.0 ff 70.0}      ;# latest less earliest register of one clock, ps
