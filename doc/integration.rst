@@ -736,9 +736,9 @@ The speed grade for 144 GBd is a second build of the block with release
 1.2's ports, pins, outline and cycle behaviour (see *ess_slice interface*,
 Speed grade 1.125 GHz). It has no parameter. The chip takes the grade's
 own views in place of the released ones, and its sign-off configuration
-(``signoff/ess_slice_fast.toml``) checks them. The grade is not signed off,
-and none of its views has been released, so the figures below are plans
-and estimates.
+(``signoff/ess_slice_fast.toml``) checks them. The grade's third build is
+signed off (run record grade-tree), but none of its views has been released
+yet, so the figures below are those of that build or estimates.
 
 An integrator changes the clocks to 1.125 GHz for ``clk`` and 562.5 MHz for
 ``aclk`` (888.88 and 1,777.76 ps in the constraints, rounded down), and the
@@ -754,7 +754,8 @@ channel, and its M8 straps repeat every 5.4 um instead of 10.8 um. The
 channel inside each lattice pair (x = 48.4 to 58.4 um and 129.9 to 139.8 um)
 has two more M5 pairs, 2.688 um either side of the pair at its centre, so
 that no row end there is more than 2.5 um of rail from a strap, at a cost
-of 32 M5 tracks in those channels. M6, M7 and M9 are unchanged.
+of 28 M5 tracks in those channels (271 of 3,831 against 243). M6, M7 and M9
+are unchanged.
 
 .. list-table:: Static drop budget per rail at 144 GBd
    :header-rows: 1
@@ -772,13 +773,14 @@ of 32 M5 tracks in those channels. M6, M7 and M9 are unchanged.
    * - block, grade's grid on release-1.1's database at 941.18 ps
      - 0.65%
      - 0.69%
+   * - block, grade's own routed database at 888.89 ps (grade-tree)
+     - 0.71%
+     - 0.82%
 
-The last row is sign-off's ``ir`` check on release-1.1's routed database
-with only the grid rebuilt (run record grade-grid). Scaled to the grade's
-current it gives about 0.75 to 0.80% per rail, an estimate until the
-grade's own routed database is judged. Power at the workload is expected
-to rise about 6% with the clock, to about 54 mW at TT (estimate, with the
-SRAMs' typical-only views).
+The third row is sign-off's ``ir`` check on release-1.1's routed database
+with only the grid rebuilt (run record grade-grid), and the last is the
+same check on the grade's own routed database. Power at the workload is
+55.07 mW at TT in that build (estimate, with the SRAMs' typical-only views).
 
 Open items
 ==========

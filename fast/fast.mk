@@ -2,7 +2,10 @@ FAST_DIR     := fast
 FAST_SOURCE  := build/$(DESIGN)_fast_source
 FAST_BUILD   := build/$(DESIGN)_fast
 FAST_SIGNOFF := signoff/$(DESIGN)_fast.toml
-FAST_FLOW    := BUILD=$(FAST_BUILD) SYNTH_SOURCE=$(FAST_SOURCE) SYNTH_PERIOD_PS=889 \
+# The grade was closed on 8 threads, and the router's result depends on the count, so a release run on
+# another count still builds the grade on 8.
+FAST_THREADS := 8
+FAST_FLOW    := BUILD=$(FAST_BUILD) SYNTH_SOURCE=$(FAST_SOURCE) SYNTH_PERIOD_PS=889 NUM_THREADS=$(FAST_THREADS) \
                 SDC=constraints/$(DESIGN)_fast.func.sdc FLOW_SETTINGS=flow/$(DESIGN)_fast/settings.tcl
 
 .PHONY: fast-source

@@ -293,8 +293,18 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - 0 router markers after 1 h 46 min
      - passed
      - static drop 1.097% VDD (limit 1.08%), 1.072% VSS; 55.05 mW (estimate); SLVT 20.1%
+   * - `grade-tree <grade-tree.rst>`_
+     - 103ecca
+     - speed grade with lane gate copies, the ungated tree 15 ps late and two more M5 pairs in each
+       lattice channel: SIGNOFF PASS, every project check passing
+     - +1.2 ps extracted
+     - 0
+     - +1.1 ps extracted
+     - 0 router markers after 1 h 37 min
+     - passed
+     - static drop 0.71% VDD, 0.82% VSS; skew 82.5 / 53.7 ps at SS / FF; 55.07 mW (estimate); SLVT 19.8%
 
 ``signoff.csv`` holds the main figures of the latest run of each configuration with ``--record``:
-closure-fanout for ``ess_slice``, eco-status-lanes for ``ess_slice-status`` and grade-closure for
+closure-fanout for ``ess_slice``, eco-status-lanes for ``ess_slice-status`` and grade-tree for
 ``ess_slice_fast``. The check
 ``record`` holds later runs within 2% of them.

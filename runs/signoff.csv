@@ -47,15 +47,15 @@ ess_slice_fast,bench_half_from_ns,36819.3
 ess_slice_fast,bench_half_to_ns,39320.9
 ess_slice_fast,bench_idle_from_ns,3551.55
 ess_slice_fast,bench_idle_to_ns,6218.56
-ess_slice_fast,cell_area_um2,7235.09
+ess_slice_fast,cell_area_um2,7215.35
 ess_slice_fast,core_area_um2,28057.6
 ess_slice_fast,die_area_um2,29529.8
 ess_slice_fast,excepted_endpoints,0
 ess_slice_fast,exceptions,2
-ess_slice_fast,hold_slack_ns,0.000278
+ess_slice_fast,hold_slack_ns,0.001115
 ess_slice_fast,period_ns,0.88888
-ess_slice_fast,power_mw,55.0513
-ess_slice_fast,setup_slack_ns,0.002339
+ess_slice_fast,power_mw,55.074
+ess_slice_fast,setup_slack_ns,0.001163
 ess_slice_fast,synth_cells,46542
-ess_slice_fast,timed_endpoints,33966
-ess_slice_fast,wire_length_um,577641
+ess_slice_fast,timed_endpoints,34012
+ess_slice_fast,wire_length_um,574676
