@@ -196,6 +196,13 @@ The global-route congestion map (left) and the final layout (right).
 The worst drop on VDD now sits under another trunk buffer of the core tree, ``clkbuf_1_0_0_clk_regs``,
 at the west side of the pass-through channel, and on VSS at the channel's north inputs. Setup at SS
 keeps 1.2 ps and hold at FF 1.1 ps, both on the thin side. The skew and insertion figures are read with
-the extracted parasitics, where the tree stage had estimated 73.9 ps and 48.2 ps of skew. A plain
-sign-off run on the same database, with the ``record`` check comparing the new row, is given in the
-runs table.
+the extracted parasitics, where the tree stage had estimated 73.9 ps and 48.2 ps of skew.
+
+A plain run on the same database afterwards (``signoff run signoff/ess_slice_fast.toml --out
+build/signoff/ess_slice_fast_plain``) compared the new row as well::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS ess_slice_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Not run here: a release run of the grade from a clean clone, and a second build of the grade to show
+that it repeats on 8 threads.
