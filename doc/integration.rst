@@ -736,9 +736,10 @@ The speed grade for 144 GBd is a second build of the block with release
 1.2's ports, pins, outline and cycle behaviour (see *ess_slice interface*,
 Speed grade 1.125 GHz). It has no parameter. The chip takes the grade's
 own views in place of the released ones, and its sign-off configuration
-(``signoff/ess_slice_fast.toml``) checks them. The grade's third build is
-signed off (run record grade-tree), but none of its views has been released
-yet, so the figures below are those of that build or estimates.
+(``signoff/ess_slice_fast.toml``) checks them. The grade is released in
+release 1.4, whose release run repeated its third build (run records
+grade-tree and release-1.4); the figures below are those of that build and
+of the release run, or estimates where marked.
 
 An integrator changes the clocks to 1.125 GHz for ``clk`` and 562.5 MHz for
 ``aclk`` (888.88 and 1,777.76 ps in the constraints, rounded down), and the

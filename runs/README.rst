@@ -303,6 +303,16 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - 0 router markers after 1 h 37 min
      - passed
      - static drop 0.71% VDD, 0.82% VSS; skew 82.5 / 53.7 ps at SS / FF; 55.07 mW (estimate); SLVT 19.8%
+   * - `release-1.4 <release-1.4.rst>`_
+     - 3eb69a3
+     - make signoff with --release from an empty build folder, three configurations: SIGNOFF PASS
+       three times (lock not found from the clone); released files identical to a build of 10151b8
+     - +8.1 ps released; +1.2 ps grade
+     - 0
+     - +5.9 ps released; +1.1 ps grade
+     - 0 router markers in all three
+     - 0 in the judged rules
+     - grade 51,853 cells, 55.07 mW (estimate), SLVT 19.8%, register skew 82.5 ps SS / 53.7 ps FF
 
 ``signoff.csv`` holds the main figures of the latest run of each configuration with ``--record``:
 closure-fanout for ``ess_slice``, eco-status-lanes for ``ess_slice-status`` and grade-tree for
