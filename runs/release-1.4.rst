@@ -108,7 +108,8 @@ shared lock, each with its own ``--out``::
 Its lock check passed in both (3 of 3 items). The third, on ``ess_slice-status``, was killed by
 the kernel for want of memory at 13:07, while the three ran side by side with the release run's
 last power check (that check passed and the make ended with status 0); it was started again
-alone, and its result is given in the README. These runs are not the release run, whose verdicts
+alone and gave ``SIGNOFF PASS ess_slice-status: 30 passed; not applicable: antenna, rebuilt,
+levels, faults``, with the lock passing (2 of 2 items). These runs are not the release run, whose verdicts
 are those above.
 
 Identity with release 1.3
