@@ -122,6 +122,8 @@ ECO_ROUND_TCL := flow/$(DESIGN)/eco_check.tcl flow/$(DESIGN)/eco_reroute.tcl
 include scripts/checks.mk
 include scripts/power.mk
 include eco/status-lanes/eco.mk
+include eco/spares/eco.mk
+include eco/error-stop/eco.mk
 include fast/fast.mk
 
 # CONTINUOUS INTEGRATION
@@ -132,6 +134,9 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) eco-status-source
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_status
+	$(MAKE) eco-stop-source
+	signoff run $(STOP_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_stop
+	signoff run $(SPARES_SIGNOFF) --only lock --out build/signoff/ci_spares
 	$(MAKE) fast-source
 	$(MAKE) check-lane-level check-lane-level-bad
 	signoff run $(FAST_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_fast
@@ -160,14 +165,14 @@ LEFS      := $(PLATFORM)/lef/asap7_tech_1x_201209.lef,$(PLATFORM)/lef/asap7sc7p5
 # $(1) names the ECO, $(2) is its build folder and $(3) the database it started from. The router's checker
 # runs over the region of the change on the start and on each round, in a session of its own, and a round
 # that left a new marker is routed again, for up to four rounds. The last round is copied to
-# $(2)/$(1)_routed.odb.
+# $(2)/$(1)_routed.odb. $(4) may name the ECO's own check script.
 define eco_rounds
 	ECO_NAME=$(1) ECO_DB=$(3) ECO_MARKERS=$(2)/$(1)_check_start.txt BUILD_DIR=$(2) \
-	    $(OPENROAD) flow/$(DESIGN)/eco_check.tcl > $(2)/logs/$(1)_check_start.log 2>&1 || \
+	    $(OPENROAD) $(or $(4),flow/$(DESIGN)/eco_check.tcl) > $(2)/logs/$(1)_check_start.log 2>&1 || \
 	    { tail -n 20 $(2)/logs/$(1)_check_start.log; exit 1; }
 	@round=1; while :; do \
 	    ECO_NAME=$(1) ECO_DB=$(2)/$(1)_$$round.odb ECO_MARKERS=$(2)/$(1)_check_$$round.txt BUILD_DIR=$(2) \
-	        $(OPENROAD) flow/$(DESIGN)/eco_check.tcl > $(2)/logs/$(1)_check_$$round.log 2>&1 || \
+	        $(OPENROAD) $(or $(4),flow/$(DESIGN)/eco_check.tcl) > $(2)/logs/$(1)_check_$$round.log 2>&1 || \
 	        { tail -n 20 $(2)/logs/$(1)_check_$$round.log; exit 1; }; \
 	    grep -E "^eco:" $(2)/logs/$(1)_check_$$round.log; \
 	    ECO_NAME=$(1) ECO_ROUND=$$round BUILD_DIR=$(2) $(OPENROAD) flow/$(DESIGN)/eco_reroute.tcl \
@@ -216,24 +221,59 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 include scripts/views.mk
 
 # SIGN-OFF
-# The three databases are built first: release 1.1's final design, the status-lanes ECO on it and the
-# speed grade (fast/fast.mk). The whole run of the sign-off command and the project's own checks then
-# follow on each. Every part runs even when one fails, and the target fails if any did.
+# Five databases are built: release 1.1's final design, the status-lanes ECO on it, the spare base on the ECO,
+# the metal-only ECO on the spare base (eco/) and the speed grade (fast/fast.mk). A detailed route takes up to
+# 25 GB, the spare base's router rounds 31 GB and one sign-off 21 GB, on a machine of 47 GB, so the parts run
+# side by side only where two of them fit:
+# - the grade's sources to global route beside release 1.1's route,
+# - the grade's route beside the rest of release 1.1, the status-lanes ECO and the patched sources,
+# - the spare base and the metal-only ECO alone,
+# - the sign-off command and the project's checks on each database, in two lanes.
+# Every part runs even when one fails, and the target fails if any did. A run with --record writes
+# runs/signoff.csv from both lanes, so record runs are made one configuration at a time instead.
 OWN_CHECKS := check-floorplan check-xprop check-vt check-gating check-scan check-power check-clock power-reports
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. A release run passes SIGNOFF_ARGS=--release,
 # which applies the release bars and compares the figures with runs/signoff.csv; the two do not go together.
 SIGNOFF_ARGS ?=
+SIGNOFF_LOGS := build/signoff/logs
 
-signoff: views eco-status fast-views
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) --no-print-directory fast-groute > $(SIGNOFF_LOGS)/fast_groute.log 2>&1 & side=$$!; \
+	$(MAKE) --no-print-directory route || status=1; \
+	wait $$side || status=1; \
+	cat $(SIGNOFF_LOGS)/fast_groute.log; \
+	$(MAKE) --no-print-directory $(FAST_FLOW) views > $(SIGNOFF_LOGS)/fast_views.log 2>&1 & side=$$!; \
+	$(MAKE) --no-print-directory views eco-status eco-stop-source || status=1; \
+	wait $$side || status=1; \
+	cat $(SIGNOFF_LOGS)/fast_views.log; \
+	$(MAKE) --no-print-directory eco-stop || status=1; \
+	$(MAKE) --no-print-directory -k signoff-lane-status > $(SIGNOFF_LOGS)/lane_status.log 2>&1 & side=$$!; \
+	$(MAKE) --no-print-directory -k signoff-lane-release || status=1; \
+	wait $$side || status=1; \
+	cat $(SIGNOFF_LOGS)/lane_status.log; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check of release 1.1, an ECO, the spare base or the speed grade failed"; fi; \
+	exit $$status
+
+# The lanes of the sign-off, on databases that are already built.
+.PHONY: signoff-lane-release signoff-lane-status
+signoff-lane-release:
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) SCAN_STAGE=final || status=1; \
-	signoff run $(ECO_SIGNOFF) --out build/signoff/$(DESIGN)_status $(SIGNOFF_ARGS) || status=1; \
-	$(ECO_CHECKS); \
+	signoff run $(SPARES_SIGNOFF) --out build/signoff/$(DESIGN)_spares $(SIGNOFF_ARGS) || status=1; \
+	$(SPARES_CHECKS); \
 	signoff run $(FAST_SIGNOFF) --out build/signoff/$(DESIGN)_fast $(SIGNOFF_ARGS) || status=1; \
 	$(FAST_CHECKS); \
-	if [ $$status -ne 0 ]; then echo "make signoff: a check of release 1.1, of the ECO or of the speed grade failed"; fi; \
+	exit $$status
+
+signoff-lane-status:
+	@status=0; \
+	signoff run $(ECO_SIGNOFF) --out build/signoff/$(DESIGN)_status $(SIGNOFF_ARGS) || status=1; \
+	$(ECO_CHECKS); \
+	signoff run $(STOP_SIGNOFF) --out build/signoff/$(DESIGN)_error_stop $(SIGNOFF_ARGS) || status=1; \
+	$(STOP_CHECKS); \
 	exit $$status
 
 clean:

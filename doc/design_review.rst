@@ -388,3 +388,80 @@ The lesser observations of the same review:
   12 chains of 1,000 can hold.
 - The locked testbench has cases aimed at the released carry groups, so a
   new carry structure may need its own tests outside the testbench.
+
+Spare cells and metal-only ECO
+==============================
+
+The plan for spare cells and the metal-only ECO (specification, Spare cells
+and Metal-only ECO: stop on error) was reviewed against the requirements, the
+project's control RTL, ECO scripts, checks and release records. It found one
+high and three medium faults, and the plan was corrected as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Every spare is dont_touch in the base, and OpenROAD refuses to
+       connect or disconnect a pin of a dont_touch instance. The metal-only
+       edit would stop at its first spare pin and write no database.
+     - high
+     - The edit clears dont_touch on the spares it uses before it
+       reconnects them, and keeps it on the others.
+     - the ECO's edit on the spare base's final database, and the frozen
+       check (``base_layers``) of its result (run record eco-error-stop)
+   * - M2
+     - The status-lanes bench already has twelve runs, the most that the
+       sign-off command takes. A thirteenth run for the new cases fails the
+       ECO's bench check, and a separate bench does not count at a release.
+     - medium
+     - The new cases go into the existing ``registers``, ``corners`` and
+       ``core_reset`` runs. The bench keeps twelve runs and its time budget.
+     - sign-off bench, coverage and mutants of ``ess_slice-error-stop``
+   * - M3
+     - A spare plain flop (``DFFHQNx1``) for the field, kept out of scan,
+       breaks full scan. ``make check-floorplan`` fails on any plain flop,
+       and the run clear and read-back logic that the flop drives lose their
+       test. Plain spare flops in every group, about 64, fail the same
+       check.
+     - medium
+     - Spare flops are the flow's scan cell with D, SE, SI and clock tied.
+       The one used joins the nearest ``core_clk`` chain in metal (650 to
+       651 flops) with the ECO's own chain list. Unused spare flops are
+       listed by name in the scan and gated-flop checks, with the reason.
+     - ``make check-scan`` and the scan shift simulation on the ECO's
+       netlist, ``make check-gating`` (about 96%)
+   * - M4
+     - Release 1.4's run of three configurations took 4 h 45 min. An
+       ECO-type build takes about 18 min and a sign-off 15 to 20 min, so
+       five configurations in series take about 5 h 55 min, past the 5 h
+       15 min that the release run may take. No sign-off's peak memory was
+       recorded, and after release 1.4's run one of three sign-offs run side
+       by side was killed for want of memory.
+     - medium
+     - The ECO-type configurations and their sign-offs run beside the
+       grade's build, once the peak memory of one sign-off has been
+       measured. The new configurations first get their rows of
+       ``runs/signoff.csv`` from ``--record`` runs.
+     - the release 1.5 run, with its time and peak memory in its run record
+       (release-1.5)
+
+The lesser observations of the same review:
+
+- The first mix was given as 17 cells and 3 um² a group, but its cells came
+  to about 16 and 1.7 um². Five of them were on the flow's dont_use list,
+  and pin access to such cells beside held wires has not been tried. The mix
+  now comes from cells that the flow uses, in LVT or SLVT.
+- An error in a lane whose ``ERRORS`` bit is already set must still stop the
+  engine, so the stop follows the lane's report and not a change of the bit.
+- An error found at the last step of a block is reported after the next
+  back-to-back group has started, and that group then runs in full. The
+  interface states this.
+- The tie nets drive 36 inputs each, within the kit's limits.
+- With the spare flops ungated the gated-flop share stays near 96%, above
+  the 92% floor.

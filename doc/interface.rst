@@ -301,7 +301,9 @@ reset by ``aresetn``.
      - RW
      - core
      - [0] run, [1] input_enable, [5:4] lane_enable (bit 4 is lane 0),
-       [8] flush (write 1, reads 0)
+       [8] flush (write 1, reads 0), [9] stop_on_error (from release 1.5,
+       in its ECO database only, under Engine control, reads 0 in releases
+       1.1 to 1.4)
      - 0x0000_0000
    * - 0x004
      - ``ENERGY_LIMIT``
@@ -515,6 +517,51 @@ progress. A ``CTRL`` write that sets flush and run together is accepted when
 the engine is stopped. The input is emptied first, and run then acts on the
 empty input.
 
+Stop on error
+-------------
+
+In release 1.5's ECO database (``ess_slice-error-stop``) firmware can have the
+engine stop on an index error instead of polling ``ERRORS`` while groups keep
+starting. While ``CTRL.stop_on_error`` is set, every cycle in which a lane
+reports an index error also clears ``CTRL.run``, at the same ``clk`` edge that
+sets the lane's ``ERRORS`` bit. The group in flight completes and no further
+group starts, as if firmware had written run = 0 in that cycle. With the field
+clear the slice behaves as release 1.2.
+
+The field is a core-domain configuration bit like the other ``CTRL`` fields,
+so an AXI reset alone keeps it. After a stop, ``CTRL`` reads with run clear and
+stop_on_error still set, and ``STATUS.running`` falls once the group in flight
+has completed. Firmware starts again with a ``CTRL`` write of run = 1, and
+bits left set in ``ERRORS`` do not hold it off. To start with the stop armed,
+firmware writes 0x233 in place of 0x33 in the start sequence under
+Integration notes.
+
+.. list-table:: Where a stop meets other requests
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Requests
+     - Outcome
+   * - ``CTRL`` write applied in the same cycle as an error stop
+     - run ends 0, because the stop wins. The write's other fields take the
+       written values.
+   * - ``CTRL`` write that sets stop_on_error and run together
+     - both take effect. The new field governs errors reported from the next
+       cycle on, and an error reported in the cycle the write is applied is
+       judged by the old value.
+   * - ``CTRL`` write with flush = 1 while the engine runs
+     - refused (SLVERR), and no field changes, stop_on_error included
+   * - core reset
+     - clears stop_on_error together with run
+   * - index error in a lane whose ``ERRORS`` bit is already set
+     - stops the engine as a first error does
+   * - index error found at the last step of a block
+     - reported after the next group of back-to-back operation has started.
+       That group runs in full, and no group after it starts.
+
+Firmware that must discard the labels of the group that ran on after such a
+stop counts them from ``BLOCK_COUNT``.
+
 Lattice access
 ==============
 
@@ -566,6 +613,9 @@ correct and the testbench must accept either.
      - the access waits until priming ends
    * - group start and priming
      - the group waits until priming ends
+
+The stop on error of release 1.5's ECO database adds the cases under Engine
+control, Stop on error.
 
 Resets
 ======

@@ -1194,3 +1194,222 @@ the SLVT cap above are the specification's targets as for the released
 design. The stage budget is the target of the loop changes. The SRAM
 windows, the dynamic power and the macro powers are estimates. This section
 gives no measured figure of the grade, which its run records give.
+
+Spare cells
+===========
+
+Once the masks of a database are made, a fix can change only its metal layers,
+and any new logic must come from cells that are already placed. Release 1.4's
+databases have none. Release 1.5 therefore adds a spare base,
+``ess_slice-spares``, which is the final database of the status-lanes ECO
+(release 1.2's function) with groups of spare cells in its fill gaps. Its
+sign-off configuration is ``signoff/ess_slice_spares.toml``, it builds in
+``build/ess_slice_spares``, and its scripts are in ``eco/spares``. Release
+1.1's database, the status-lanes ECO and the 1.125 GHz grade stay as released
+and have no spares.
+
+The spares are added by a script on that database, not by a new layout. They
+go into fill gaps only. No start cell is moved, resized or removed, no start
+wire changes, and fill is placed again only in the gaps that the spares take.
+
+Group
+-----
+
+A group holds 16 LVT cells (``_ASAP7_75t_L``). Each is a cell that the flow
+already uses, and none is on its dont_use list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 38
+
+   * - Cell
+     - Count
+     - Width (um)
+     - Inputs tied
+   * - ``INVx2``
+     - 3
+     - 0.216
+     - 3
+   * - ``BUFx2``
+     - 1
+     - 0.270
+     - 1
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 1 each
+     - 0.324
+     - 8
+   * - ``AO22x1``
+     - 1
+     - 0.486
+     - 4
+   * - ``AOI21x1``
+     - 1
+     - 0.432
+     - 3
+   * - ``AOI22x1``
+     - 1
+     - 0.540
+     - 4
+   * - ``OAI21x1``
+     - 1
+     - 0.432
+     - 3
+   * - ``XOR2x2``
+     - 1
+     - 0.594
+     - 2
+   * - ``SDFHx1`` (the flow's scan cell)
+     - 2
+     - 1.350
+     - 8 (D, SE, SI and CLK)
+   * - ``TIELOx1``
+     - 1
+     - 0.162
+     - none, drives the group's tie net
+   * - group
+     - 16
+     - 7.560
+     - 36
+
+A group takes 7.56 um of row, which is 2.04 um² at the row height of 0.27 um.
+The spares are LVT because the new paths of an ECO are short control paths,
+while the leakage of a spare is paid on every die. SLVT stays within its cap
+for the lanes. RVT is not used, because the flow loads RVT views only for
+buffers and inverters (the port drivers) and keeps RVT cells on its dont_use
+list.
+
+Count and spread
+----------------
+
+The spares make up about 1% of the placed cells. The status-lanes ECO has
+50,836 placed cells, so 1% is about 510 cells, or 32 groups. Thirty groups
+stand on a grid of three rows of ten over the band of rows under the macros,
+at the core's width over ten (18.39 um) and at y = 13, 36 and 59 um, so that
+every logic cell in the band (the lanes, the column path and control) is
+within about 15 um of a group's gates. The other two sit by the configuration
+registers and the output merge, where a functional change is likeliest.
+
+The gates of a group take the clear places nearest its grid point. A place is
+clear when no wire of the start crosses the cell on M1 or its tied pins on M2,
+so that no start wire has to move. The scan flop also has M2 pins and
+obstructions, so it needs a stretch of row whose M2 tracks are free, and such
+stretches are scarce among the lanes and the column path. The two flops of a
+group therefore take the nearest clear place within 30 um, which can be well
+away from the gates. The run record spares gives the places and distances.
+
+Ties
+----
+
+Every input of a spare is tied low by the ``TIELOx1`` of its group, including
+the D, SE, SI and CLK pins of the spare flops. Outputs are left open. Every
+spare is dont_touch, so that no repair step touches it. A spare flop's clock
+pin is on no clock net until an ECO connects it.
+
+The spare flops are scan flops, because full scan allows no plain flop.
+Unused spare flops are on no chain and behind no clock gate, and the project's
+scan and gated-flop checks list them by name with that reason. About 64
+ungated spare flops beside the 7,809 of the netlist take the gated share from
+96.8% to about 96%, still above the 92% floor.
+
+Each tie net drives the 36 inputs of its group. That is more than the 24
+loads at which the flow's repair splits a net, but a tie net carries a
+constant and is left whole. The tie nets are routed with every start wire
+held, by the procedures that the flow's drive repair and the status-lanes ECO
+share, and the router runs again until its check finds no new marker.
+
+Spare map
+---------
+
+``eco/spares/spare_map.tcl`` reads the database and writes the spare map
+``eco/spares/spare_map.csv``, with the instance, cell, place and group of
+every spare. The map is generated and names its generator. It is meant for
+the integrator and for the next metal-only ECO.
+
+An ECO takes a spare by clearing its dont_touch, disconnecting the pins it
+needs from the tie net and connecting them to working nets. Unused pins of a
+used spare stay tied.
+
+Sign-off
+--------
+
+The ``[frozen]`` table of the spare base starts from the status-lanes ECO's
+final database and keeps the ports, pins, pin order, outline, clock tree and
+placement. The spares are excepted from it by name, with a reason. The goals
+are that no cell is removed, resized or moved, and that no net is routed
+again other than the tie nets.
+
+Metal-only ECO: stop on error
+=============================
+
+Firmware that finds an index error learns of it only by polling ``ERRORS``,
+and groups keep starting meanwhile. Release 1.5 adds the ``CTRL`` field [9]
+``stop_on_error``, which stops the engine on an index error. The change is a
+metal-only ECO of the spare base. Its sign-off configuration is
+``signoff/ess_slice_error_stop.toml`` (name ``ess_slice-error-stop``), it
+builds in ``build/ess_slice_error_stop``, and the RTL and testbench patches
+and the scripts are in ``eco/error-stop``.
+
+Function
+--------
+
+The field is RW and lives in the core domain with the other configuration
+registers. A core reset clears it to 0, and an AXI reset alone keeps it.
+While it is set, every cycle in which a lane reports an index error also
+clears ``CTRL.run``, at the same clock edge that sets the lane's ``ERRORS``
+bit. The report counts whether or not that bit was already set. The group in
+flight completes and no further group starts, as if firmware had written
+run = 0 in that cycle.
+
+With the field clear the block behaves as release 1.2. Nothing else changes
+at the ports or in the registers. The outcomes where a stop meets a register
+write or a reset are listed in *ess_slice interface*, Engine control.
+
+RTL
+---
+
+The RTL change is a patch on top of the status-lanes copy. It adds one
+register, ``cfg_stop_on_error``, to the configuration bank, written with the
+other ``CTRL`` fields on the same gated clock. The stop
+
+   error_stop = cfg_stop_on_error & (index_error[0] | index_error[1])
+
+is added to the enable of the configuration clock gate and clears
+``cfg_run``. ``CTRL`` reads the field back in bit 9.
+
+The patched copy is built in ``build/ess_slice_error_stop_source`` and
+synthesized with the released script for the equivalence proof. The
+testbench is the locked bench with the status-lanes patch and this patch.
+Its new cases go into the existing ``registers``, ``corners`` and
+``core_reset`` runs, so the bench keeps its twelve runs.
+
+Netlist edit
+------------
+
+The netlist change uses spare cells of the base only:
+
+- one spare flop holds the field,
+- spare gates form its write path, the clear of run, the enable of the
+  configuration gate and read-back bit 9.
+
+No cell is added, removed, resized or moved, and no flavour swap follows.
+OpenROAD refuses to connect or disconnect a pin of a dont_touch instance, so
+the edit clears dont_touch on the spares that it uses before reconnecting
+them and leaves it on the others.
+
+The field's flop joins the gated clock of the configuration registers in
+metal. The tree keeps its cells and places, and the added load is in the
+sign-off timing. The flop also joins the nearest ``core_clk`` scan chain in
+metal, which grows from 650 to 651 flops, and the ECO has its own chain list.
+The scan shift simulation runs on the ECO's netlist. The spares used, the
+nets and the slacks are listed in the run record eco-error-stop.
+
+Sign-off
+--------
+
+The ``[frozen]`` table starts from the spare base's final database
+(``build/ess_slice_spares/final.odb``). It keeps ``base_layers`` (the same
+cells in the same places, fill included), the ports, pins, pin order and
+outline. The clock tree is not in the list, because one of its nets gains the
+field's flop, and its cells are held by ``base_layers``. The goals are that no
+cell is added, removed, resized or moved, and that no net is routed again
+beyond those that the patch names.

@@ -146,6 +146,22 @@ def main():
 
     share = gated / flops
     print(f"  flops {flops}, gated {gated}, ungated {len(ungated)}, clock gates {gates}")
+
+    # SPARE FLOPS
+    # A spare map names the spare flops, which are counted as ungated and listed by name, since their clock
+    # pins stay tied until an ECO connects them.
+    spare_map = os.environ.get("GATED_SPARES")
+    if spare_map:
+        if not Path(spare_map).exists():
+            print(f"FAIL check_gated_flops: no spare map at {spare_map}")
+            return 1
+        spares = [line.split(",")[0] for line in Path(spare_map).read_text().splitlines()[2:]
+                  if line.split(",")[1].startswith("SDFH")]
+        unused = [name for name in ungated if name in spares]
+        print(f"  spare flops ungated, their clock tied until an ECO connects them: {len(unused)} of {len(spares)} in the map")
+        for name in unused:
+            print(f"    {name}")
+        ungated = [name for name in ungated if name not in spares]
     if ungated:
         groups = Counter(flop_group(name) for name in ungated)
         print(f"  ungated flops by name ({len(groups)} groups, first {LISTED_GROUPS}):")

@@ -33,6 +33,20 @@ fi
 rm -rf "$work"
 mkdir -p "$work/models"
 
+# SPARE FLOPS
+# Spares that no ECO has used are in no chain, and are listed by name with that reason.
+if [[ -n ${SCAN_SPARES:-} ]]; then
+  [[ -f $SCAN_SPARES ]] || fail "missing spare map $SCAN_SPARES"
+  spare_flops=$(awk -F, 'NR > 2 && $2 ~ /^SDFH/ {print $1}' "$SCAN_SPARES")
+  [[ -n $spare_flops ]] || fail "no spare flop in $SCAN_SPARES"
+  unchained=()
+  for flop in $spare_flops; do
+    grep -q "^flop $flop " "$chains" || unchained+=("$flop")
+  done
+  echo "check_scan: spare flops in no chain, their inputs tied until an ECO uses them: ${#unchained[@]}"
+  printf '  %s\n' "${unchained[@]}"
+fi
+
 # NETLIST
 # Written from the stage's database without supply pins. CHECK_EDIT, when set, changes the database first.
 cat > "$work/write_netlist.tcl" << 'EOF'
