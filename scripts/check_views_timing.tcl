@@ -186,6 +186,34 @@ if {$step eq "read"} {
     }
     with_output_to_variable report { check_setup -verbose -no_clock -multiple_clock -loops }
     set issues [lsearch -all -inline -not -exact [split [string trim $report] \n] ""]
+
+    # Spare flops have their clock pins tied until an ECO uses them. With a spare map they are counted apart,
+    # by name, and the line that counts the unclocked pins goes only when the spares are all of them.
+    set spared 0
+    if {[info exists ::env(VIEW_SPARES)] && $::env(VIEW_SPARES) ne ""} {
+        set spare_pins {}
+        set handle [open $::env(VIEW_SPARES)]
+        foreach line [lrange [split [string trim [read $handle]] \n] 2 end] {
+            lassign [split $line ,] name cell
+            if {[string match SDFH* $cell]} {
+                lappend spare_pins $name/CLK
+            }
+        }
+        close $handle
+        set kept {}
+        foreach line $issues {
+            if {[string trim $line] in $spare_pins} {
+                incr spared
+            } else {
+                lappend kept $line
+            }
+        }
+        set issues {}
+        foreach line $kept {
+            if {[regexp {There are (\d+) unclocked register/latch pins} $line -> count] && $count == $spared} continue
+            lappend issues $line
+        }
+    }
     with_output_to_variable report { check_setup -unconstrained_endpoints }
     set unconstrained 0
     regexp {There are (\d+) unconstrained endpoints} $report -> unconstrained
@@ -193,9 +221,10 @@ if {$step eq "read"} {
     # In shift, OpenSTA passes no edge through a clock gate whose test enable is held at 1, which leaves the
     # gated registers and the ports behind them untimed here. The sign-off tool times them.
     verdict sdc_$mode [expr {[llength $issues] == 0 && ($unconstrained == 0 || $mode eq "shift")}] \
-        [format "%d clocks, worst setup %s ps, worst hold %s ps at %s, %d unconstrained endpoints, clock issues: %d %s" \
+        [format "%d clocks, worst setup %s ps, worst hold %s ps at %s, %d unconstrained endpoints, clock issues: %d %s%s" \
              [llength [all_clocks]] [ps [sta::worst_slack_cmd max]] [ps [sta::worst_slack_cmd min]] $corner \
-             $unconstrained [llength $issues] [lrange $issues 0 2]]
+             $unconstrained [llength $issues] [lrange $issues 0 2] \
+             [expr {$spared ? ", spare flops without a clock: $spared" : ""}]]
 
     set handle [open $work/ports.txt w]
     puts $handle [join [port_list] \n]

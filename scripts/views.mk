@@ -3,6 +3,10 @@ VIEW_INPUTS := $(BUILD)/final.odb flow/$(DESIGN)/views.tcl $(SETUP)
 VIEW_FILES  := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v _pg.v .spef .func.sdc .shift.sdc _ss.lib _ff.lib)
 VIEW_CASES  := tests/cases/views
 
+# A spare map, when given, names the spare flops whose clock pins the readback finds tied.
+VIEW_SPARES ?=
+export VIEW_SPARES
+
 .PHONY: views check-views check-views-bad
 
 # HAND-OFF VIEWS

@@ -48,7 +48,7 @@ $(STOP_BUILD)/eco_stop.odb: $(SPARES_BUILD)/final.odb $(STOP_BUILD)/eco_stop.sta
 
 eco-stop: eco-spares eco-stop-source
 	$(MAKE) --no-print-directory $(STOP_BUILD)/eco_stop.odb
-	$(MAKE) --no-print-directory BUILD=$(STOP_BUILD) FINISH_FROM=eco_stop views
+	$(MAKE) --no-print-directory BUILD=$(STOP_BUILD) FINISH_FROM=eco_stop VIEW_SPARES=$(SPARES_DIR)/spare_map.csv views
 
 # SIGN-OFF OF THE METAL-ONLY ECO
 # The scan check reads the ECO's own chain list, in which the field's flop follows cfg_run.

@@ -98,7 +98,6 @@ proc take_spare {cell nets {extra {}}} {
     foreach net $nets {
         foreach iterm [$net getITerms] {
             set box [[$iterm getInst] getBBox]
-            if {[string match spare_* [[$iterm getInst] getName]]} continue
             lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
             lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
         }
@@ -215,14 +214,20 @@ foreach net [lsort -unique $tie_nets_used] {
 }
 
 # NETS TO ROUTE
-# Every net on a used spare loses its wire, the tie nets included. These are also all the nets whose pins
-# changed on start cells.
+# Every net on a used spare loses its wire, and so do the tie nets that the used spares left. These are
+# also all the nets whose pins changed on start cells.
 set spares_used [lmap name $used {find_inst $name}]
 write_list [eco_file used.txt] $used
 set touched [unroute_cell_nets $spares_used]
+foreach net [lsort -unique $tie_nets_used] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched [$net getName] $net
+}
 global_route -end_incremental -congestion_report_file [report_file eco_stop_congestion.rpt]
 save_guides [dict values $touched]
-write_list [eco_file box.txt] [lmap net [dict values $touched] {region_box [list $net] 3000}]
+write_list [eco_file box.txt] [list [region_box [dict values $touched] 3000]]
 
 # FIRST ROUTE
 write_list [eco_file added.txt] [list 0 0]

@@ -22,10 +22,13 @@ $(SPARES_BUILD)/eco_spares.odb: $(ECO_BUILD)/final.odb $(SPARES_BUILD)/eco_spare
 	    > $(SPARES_BUILD)/logs/eco_spares.log 2>&1 || { tail -n 20 $(SPARES_BUILD)/logs/eco_spares.log; exit 1; }
 	@grep -E "^eco:" $(SPARES_BUILD)/logs/eco_spares.log
 
+# The views' readback lists the spare flops from the committed map, which is checked against the database
+# first.
 eco-spares: eco-status
 	$(MAKE) --no-print-directory $(SPARES_BUILD)/eco_spares.odb
-	$(MAKE) --no-print-directory BUILD=$(SPARES_BUILD) FINISH_FROM=eco_spares views
+	$(MAKE) --no-print-directory BUILD=$(SPARES_BUILD) FINISH_FROM=eco_spares finish
 	$(MAKE) --no-print-directory spare-map
+	$(MAKE) --no-print-directory BUILD=$(SPARES_BUILD) FINISH_FROM=eco_spares VIEW_SPARES=$(SPARES_DIR)/spare_map.csv views
 
 # SPARE MAP
 # The committed map must equal the one written from the database.
@@ -55,3 +58,10 @@ signoff-spares: eco-spares
 	signoff run $(SPARES_SIGNOFF) --out build/signoff/$(DESIGN)_spares $(SIGNOFF_ARGS) || status=1; \
 	$(SPARES_CHECKS); \
 	exit $$status
+
+# PICTURE
+# The spare base's layout with the spare gates in red and the spare flops in green.
+.PHONY: spare-picture
+spare-picture: $(SPARES_BUILD)/final.odb
+	klayout -zz -rd def_path=$(SPARES_BUILD)/final.def -rd lefs=$(LEFS) -rd spare_map=$(SPARES_DIR)/spare_map.csv \
+	    -rd picture=$(SPARES_BUILD)/reports/spares_layout.png -r $(SPARES_DIR)/picture.py

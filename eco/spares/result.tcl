@@ -9,8 +9,21 @@ set touched [read_list [eco_file touched.txt]]
 lassign [changes_since_start {} $touched] moved removed changed_nets
 lassign [read_list [eco_file added.txt]] added removed_fill
 puts "eco: $changed_nets held nets with changed wires"
-puts "eco: $added spare cells added, $removed cells removed ($removed_fill fill), $moved moved or resized"
-if {$moved > 0 || $removed != $removed_fill || $changed_nets > 0} {
+
+# Fill placed again in what is left of a run can take the name of a removed fill cell, so cells are
+# compared here with fill left out.
+set logic_changed 0
+foreach entry [read_list [eco_file start.txt]] {
+    lassign $entry kind name location master orient
+    if {$kind ne "cell" || [regexp {^(FILLER|DECAP)} $master]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+        ne [list $location $master $orient]} {
+        incr logic_changed
+    }
+}
+puts "eco: $added spare cells added, $removed_fill fill cells removed, $logic_changed other cells removed, moved or resized"
+if {$logic_changed > 0 || $changed_nets > 0} {
     error "eco: cells or wires outside the spares differ from the start"
 }
 set untouched 0
