@@ -223,7 +223,7 @@ include scripts/views.mk
 # SIGN-OFF
 # Five databases are built: release 1.1's final design, the status-lanes ECO on it, the spare base on the ECO,
 # the metal-only ECO on the spare base (eco/) and the speed grade (fast/fast.mk). A detailed route takes up to
-# 25 GB, the spare base's router rounds 31 GB and one sign-off 21 GB, on a machine of 47 GB, so the parts run
+# 25 GB, the spare base's router rounds 35 GB and one sign-off 21 GB, on a machine of 47 GB, so the parts run
 # side by side only where two of them fit:
 # - the grade's sources to global route beside release 1.1's route,
 # - the grade's route beside the rest of release 1.1, the status-lanes ECO and the patched sources,

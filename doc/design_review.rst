@@ -453,7 +453,7 @@ high and three medium faults, and the plan was corrected as below.
 
 Measuring before the release run changed how M4's fix is carried out. One
 sign-off (``ess_slice-status``) took 10 min and 21.0 GB at most over all its
-processes, and the spare base's router rounds took 30.9 GB, beside the 25 GB
+processes, and the spare base's router rounds took 34.7 GB, beside the 25 GB
 of a detailed route on a 47 GB machine. ``make signoff`` therefore runs the
 grade's route beside release 1.1's views, the status-lanes ECO and the patched
 sources only, builds the spare base and the metal-only ECO alone, and then

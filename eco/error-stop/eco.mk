@@ -67,3 +67,8 @@ signoff-stop: eco-stop
 	signoff run $(STOP_SIGNOFF) --out build/signoff/$(DESIGN)_error_stop $(SIGNOFF_ARGS) || status=1; \
 	$(STOP_CHECKS); \
 	exit $$status
+
+# The project's checks alone, on the built database.
+.PHONY: checks-stop
+checks-stop:
+	@status=0; $(STOP_CHECKS); exit $$status

@@ -37,6 +37,18 @@ set write_term [driver [input_net $run_next B]]
 expect_master $write_term OA21x*
 set control_apply_n [input_net $write_term A1]
 set core_reset_n [input_net $write_term B]
+
+# The core reset reaches the configuration bank through a chain of buffers. The field takes the copy with
+# the fewest loads, since every load of a rerouted net is a pin that the router must reach again, and the
+# second round of a draft on the copy at cfg_run, with 19 loads, left shorts at its pins.
+set copy $core_reset_n
+while {[string match BUFx* [[[driver $copy] getMaster] getName]]} {
+    set copy [input_net [driver $copy] A]
+    if {[llength [$copy getITerms]] < [llength [$core_reset_n getITerms]]} {
+        set core_reset_n $copy
+    }
+}
+puts "eco: core reset copy [$core_reset_n getName], [expr {[llength [$core_reset_n getITerms]] - 1}] loads"
 expect_master [driver $control_apply_n] INVx*
 if {[input_net [driver $control_apply_n] A] ne $control_apply} {
     error "eco: [$control_apply_n getName] is not the inverse of [$control_apply getName]"

@@ -65,3 +65,8 @@ signoff-spares: eco-spares
 spare-picture: $(SPARES_BUILD)/final.odb
 	klayout -zz -rd def_path=$(SPARES_BUILD)/final.def -rd lefs=$(LEFS) -rd spare_map=$(SPARES_DIR)/spare_map.csv \
 	    -rd picture=$(SPARES_BUILD)/reports/spares_layout.png -r $(SPARES_DIR)/picture.py
+
+# The project's checks alone, on the built database.
+.PHONY: checks-spares
+checks-spares:
+	@status=0; $(SPARES_CHECKS); exit $$status
