@@ -313,8 +313,29 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - 0 router markers in all three
      - 0 in the judged rules
      - grade 51,853 cells, 55.07 mW (estimate), SLVT 19.8%, register skew 82.5 ps SS / 53.7 ps FF
+   * - `spares <spares.rst>`_
+     - b4e2659
+     - spare base: 512 spares in 32 groups on the status-lanes ECO's fill, tie nets routed with every
+       start wire held: SIGNOFF PASS, every project check passing
+     - +9.5 ps extracted
+     - 0
+     - +5.6 ps extracted
+     - no new checker marker after 3 rounds
+     - passed
+     - band within 15.16 um of a group, flops within 37.7 um; 50.93 mW (estimate); SLVT 21.0%
+   * - `eco-error-stop <eco-error-stop.rst>`_
+     - b4e2659
+     - metal-only ECO on the spare base, CTRL[9] stop_on_error from ten spares: SIGNOFF PASS, frozen
+       base_layers, every project check passing
+     - +9.4 ps extracted
+     - 0
+     - +6.7 ps extracted
+     - no new checker marker after 3 rounds
+     - passed
+     - 26 nets rerouted, new paths +144.3 ps setup and +10.9 ps hold at worst; scan chain 9 at 651
 
 ``signoff.csv`` holds the main figures of the latest run of each configuration with ``--record``:
-closure-fanout for ``ess_slice``, eco-status-lanes for ``ess_slice-status`` and grade-tree for
-``ess_slice_fast``. The check
+closure-fanout for ``ess_slice``, eco-status-lanes for ``ess_slice-status``, grade-tree for
+``ess_slice_fast``, spares for ``ess_slice-spares`` and eco-error-stop for
+``ess_slice-error-stop``. The check
 ``record`` holds later runs within 2% of them.

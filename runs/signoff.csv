@@ -19,6 +19,46 @@ ess_slice,setup_slack_ns,0.008103
 ess_slice,synth_cells,45835
 ess_slice,timed_endpoints,33470
 ess_slice,wire_length_um,545820
+ess_slice-error-stop,bench_amplitudes_per_cycle,2
+ess_slice-error-stop,bench_cycles,59753
+ess_slice-error-stop,bench_full_from_ns,38602.7
+ess_slice-error-stop,bench_full_to_ns,55723.5
+ess_slice-error-stop,bench_half_from_ns,39014.3
+ess_slice-error-stop,bench_half_to_ns,41665.1
+ess_slice-error-stop,bench_idle_from_ns,3763.29
+ess_slice-error-stop,bench_idle_to_ns,6589.29
+ess_slice-error-stop,cell_area_um2,7112.65
+ess_slice-error-stop,core_area_um2,28057.6
+ess_slice-error-stop,die_area_um2,29529.8
+ess_slice-error-stop,excepted_endpoints,0
+ess_slice-error-stop,exceptions,2
+ess_slice-error-stop,hold_slack_ns,0.006732
+ess_slice-error-stop,period_ns,0.94118
+ess_slice-error-stop,power_mw,50.9278
+ess_slice-error-stop,setup_slack_ns,0.009374
+ess_slice-error-stop,synth_cells,46095
+ess_slice-error-stop,timed_endpoints,33474
+ess_slice-error-stop,wire_length_um,547384
+ess_slice-spares,bench_amplitudes_per_cycle,2
+ess_slice-spares,bench_cycles,59753
+ess_slice-spares,bench_full_from_ns,38602.7
+ess_slice-spares,bench_full_to_ns,55723.5
+ess_slice-spares,bench_half_from_ns,39014.3
+ess_slice-spares,bench_half_to_ns,41665.1
+ess_slice-spares,bench_idle_from_ns,3763.29
+ess_slice-spares,bench_idle_to_ns,6589.29
+ess_slice-spares,cell_area_um2,7112.65
+ess_slice-spares,core_area_um2,28057.6
+ess_slice-spares,die_area_um2,29529.8
+ess_slice-spares,excepted_endpoints,0
+ess_slice-spares,exceptions,2
+ess_slice-spares,hold_slack_ns,0.005602
+ess_slice-spares,period_ns,0.94118
+ess_slice-spares,power_mw,50.927
+ess_slice-spares,setup_slack_ns,0.009508
+ess_slice-spares,synth_cells,46093
+ess_slice-spares,timed_endpoints,33470
+ess_slice-spares,wire_length_um,547187
 ess_slice-status,bench_amplitudes_per_cycle,2
 ess_slice-status,bench_cycles,59753
 ess_slice-status,bench_full_from_ns,38602.7

@@ -1,6 +1,6 @@
-==========================
+============================
 Spare base: ess_slice-spares
-==========================
+============================
 
 The spare base is the status-lanes ECO's final database (release 1.2's function) with 512 spare
 cells in its fill, so that a later fix can be made in metal only. The scripts are in
