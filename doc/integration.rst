@@ -65,6 +65,32 @@ route only that net's wires, which matters for a later ECO on this block but
 did nothing here. The bench has new checks, and none of the recorded bench
 figures moved.
 
+Release 1.5 databases
+=====================
+
+Release 1.5 is not yet released. It adds two databases on release 1.2's,
+which have signed off in their own runs (run records *Spare base* and
+*Metal-only ECO: error-stop*) but not yet in a release run.
+
+- ``ess_slice-spares`` (``build/ess_slice_spares/views``) is release 1.2 with
+  512 spare cells in its fill, in 32 groups. Nothing changes at the pins, and
+  the function is release 1.2's. The netlist and GDS are new, with 512 more
+  cells tied low. The 64 spare flops are on no clock and in no chain, so a
+  tool that checks for unclocked registers lists them; the spare map names
+  them.
+- ``ess_slice-error-stop`` (``build/ess_slice_error_stop/views``) is the spare
+  base with ``CTRL[9] stop_on_error`` made from ten of its spares in metal
+  only (see *ess_slice interface*, Stop on error). Nothing changes at the pins
+  or in the base layers. The netlist, the GDS above the base layers and the
+  timing views are new, and scan chain 9 has 651 flops. Firmware that writes
+  ``CTRL`` with bit 9 clear sees release 1.2's behaviour.
+
+The spare map ``eco/spares/spare_map.csv`` lists each spare with its cell,
+place, group, dont_touch and whether its inputs are still tied. It is the list
+for the next metal-only change, and it is written from the database by
+``eco/spares/spare_map.tcl``. An ECO on the error-stop database must treat the
+ten spares that the run record *Metal-only ECO: error-stop* names as used.
+
 Views
 =====
 
