@@ -128,6 +128,8 @@ include fast/fast.mk
 
 # CONTINUOUS INTEGRATION
 # Each signoff run has its own folder, since a run empties the folder it writes to.
+# The spare base's run adds design to its lock check: where the checkout lies away from the shared lock the
+# lock is not applicable, and a run that judges nothing fails.
 ci:
 	python3 model/ess_model.py --self-test
 	python3 model/make_cases.py --check
@@ -136,7 +138,7 @@ ci:
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_status
 	$(MAKE) eco-stop-source
 	signoff run $(STOP_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_stop
-	signoff run $(SPARES_SIGNOFF) --only lock --out build/signoff/ci_spares
+	signoff run $(SPARES_SIGNOFF) --only lock,design --out build/signoff/ci_spares
 	$(MAKE) fast-source
 	$(MAKE) check-lane-level check-lane-level-bad
 	signoff run $(FAST_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_fast
