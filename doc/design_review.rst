@@ -459,6 +459,12 @@ grade's route beside release 1.1's views, the status-lanes ECO and the patched
 sources only, builds the spare base and the metal-only ECO alone, and then
 signs off in two lanes (Makefile, sign-off section).
 
+The release 1.5 run answered the memory half of M4 and not the time half: it
+stayed within 41.6 GB of the 47 GB, and it took 5 h 42 min, past the 5 h
+15 min. The release lane waited 1 h 10 min for the grade's route, beside which
+the spare base's edit (35.8 GB) does not fit (run record release-1.5). M4
+stays open on time.
+
 The lesser observations of the same review:
 
 - The first mix was given as 17 cells and 3 um² a group, but its cells came

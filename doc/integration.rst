@@ -68,9 +68,10 @@ figures moved.
 Release 1.5 databases
 =====================
 
-Release 1.5 is not yet released. It adds two databases on release 1.2's,
-which have signed off in their own runs (run records *Spare base* and
-*Metal-only ECO: error-stop*) but not yet in a release run.
+Release 1.5 adds two databases on release 1.2's, signed off in its release
+run with the lock compared and every project check passing (run record
+*Release 1.5*; their own runs are in run records *Spare base* and *Metal-only
+ECO: error-stop*). Release 1.4's three databases are unchanged.
 
 - ``ess_slice-spares`` (``build/ess_slice_spares/views``) is release 1.2 with
   512 spare cells in its fill, in 32 groups. Nothing changes at the pins, and

@@ -333,6 +333,17 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - no new checker marker after 3 rounds
      - passed
      - 26 nets rerouted, new paths +144.3 ps setup and +10.9 ps hold at worst; scan chain 9 at 651
+   * - `release-1.5 <release-1.5.rst>`_
+     - c5453d2
+     - make signoff with --release from an empty build folder beside the lock, five configurations:
+       SIGNOFF PASS five times with the lock compared; release 1.4's netlists and DEFs with the same
+       MD5 sums to the 32 bits kept; 5 h 42 min, past the 5 h 15 min allowed
+     - +8.1 ps released; +1.2 ps grade; +9.5 ps spares; +9.4 ps error-stop
+     - 0
+     - +5.9 ps released; +1.1 ps grade; +5.6 ps spares; +6.7 ps error-stop
+     - 0 router markers; no new checker marker in the ECO rounds
+     - 0 in the judged rules
+     - peak 41.6 GB summed over the run's processes; spares and error-stop as in their records
 
 ``signoff.csv`` holds the main figures of the latest run of each configuration with ``--record``:
 closure-fanout for ``ess_slice``, eco-status-lanes for ``ess_slice-status``, grade-tree for

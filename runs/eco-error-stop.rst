@@ -203,4 +203,5 @@ patched RTL, the scan shift simulation on the ECO's netlist through its own chai
 views read back, with 63 spare flops' clock pins counted apart by name.
 
 Not checked: scan capture through the new logic, since the project's scan check shifts only.
-The release run of release 1.5 has not been made, so these figures rest on this build alone.
+Release 1.5's release run, on 10 threads, rerouted the same 26 nets in three rounds and gave the
+same new-path slack and sign-off figures (run record release-1.5).
