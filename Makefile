@@ -23,7 +23,7 @@ RTL     := $(sort $(wildcard $(if $(SYNTH_SOURCE),$(SYNTH_SOURCE)/)rtl/*.sv))
 SETUP   := flow/$(DESIGN)/setup.tcl $(FLOW_SETTINGS) $(sort $(wildcard flow/lib/*.tcl))
 SDC     := constraints/$(DESIGN).func.sdc
 
-.PHONY: all synth floorplan place clock groute route eco finish check-floorplan check-floorplan-bad check-floorplan-outline-bad ci signoff clean FORCE
+.PHONY: all synth floorplan place clock groute route eco finish check-floorplan check-floorplan-bad check-floorplan-outline-bad ci signoff signoff-1.5 clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -44,13 +44,13 @@ $(BUILD)/floorplan.stamp: FORCE
 	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/power.tcl flow/$(DESIGN)/scan.tcl)
 
 $(BUILD)/place.stamp: FORCE
-	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/place.tcl flow/$(DESIGN)/scan.tcl)
+	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/place.tcl flow/$(DESIGN)/scan.tcl$(if $(PLACE_STEPS), $(PLACE_STEPS)))
 
 $(BUILD)/clock.stamp: FORCE
-	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/clock.tcl)
+	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/clock.tcl$(if $(CLOCK_STEPS), $(CLOCK_STEPS)))
 
 $(BUILD)/groute.stamp: FORCE
-	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/groute.tcl)
+	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/groute.tcl$(if $(GROUTE_STEPS), $(GROUTE_STEPS)))
 
 $(BUILD)/route.stamp: FORCE
 	$(call stamp,$(SETUP) $(SDC) flow/$(DESIGN)/route.tcl)
@@ -63,6 +63,18 @@ $(BUILD)/final.stamp: FORCE
 	@mkdir -p $(@D)
 	@{ md5sum $(SETUP) $(SDC) flow/$(DESIGN)/finish.tcl flow/lib/stream_gds.py; echo "start $(FINISH_FROM)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# STAGE STEPS
+# A configuration may add scripts of its own after a stage's script, each reading and rewriting the stage's
+# database (revision_b/revision_b.mk). Release 1.1 and the grade add none.
+PLACE_STEPS  ?=
+CLOCK_STEPS  ?=
+GROUTE_STEPS ?=
+
+define stage_steps
+$(foreach step,$(2),FLOW_STAGE=$(1) $(OPENROAD) $(step) > $(BUILD)/logs/$(1)_$(basename $(notdir $(step))).log 2>&1 || \
+    { tail -n 20 $(BUILD)/logs/$(1)_$(basename $(notdir $(step))).log; rm -f $(BUILD)/$(1).odb; exit 1; };)
+endef
 
 # STAGES
 synth: $(BUILD)/synth.v
@@ -82,12 +94,14 @@ place: $(BUILD)/place.odb
 $(BUILD)/place.odb: $(BUILD)/floorplan.odb $(BUILD)/place.stamp
 	@mkdir -p $(BUILD)/logs
 	$(OPENROAD) flow/$(DESIGN)/place.tcl > $(BUILD)/logs/place.log 2>&1 || { tail -n 20 $(BUILD)/logs/place.log; exit 1; }
+	$(call stage_steps,place,$(PLACE_STEPS))
 	@head -2 $(BUILD)/reports/place_timing.txt
 
 clock: $(BUILD)/clock.odb
 $(BUILD)/clock.odb: $(BUILD)/place.odb $(BUILD)/clock.stamp
 	@mkdir -p $(BUILD)/logs
 	$(OPENROAD) flow/$(DESIGN)/clock.tcl > $(BUILD)/logs/clock.log 2>&1 || { tail -n 20 $(BUILD)/logs/clock.log; exit 1; }
+	$(call stage_steps,clock,$(CLOCK_STEPS))
 	@cat $(BUILD)/reports/clock_timing.txt
 
 # CHECKS
@@ -125,6 +139,7 @@ include eco/status-lanes/eco.mk
 include eco/spares/eco.mk
 include eco/error-stop/eco.mk
 include fast/fast.mk
+include revision_b/revision_b.mk
 
 # CONTINUOUS INTEGRATION
 # Each signoff run has its own folder, since a run empties the folder it writes to.
@@ -146,10 +161,16 @@ ci:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb --out build/signoff/early
 	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-outline-bad check-floorplan-scan-bad check-scan check-scan-bad
 	$(MAKE) check-xprop check-xprop-bad check-vt check-vt-bad check-gating check-gating-bad
+	$(MAKE) revision-b-source
+	signoff run $(B_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_b
+	$(MAKE) revision-b-place
+	signoff run $(B_SIGNOFF) --early $(B_BUILD)/place.odb --out build/signoff/early_b
+	$(MAKE) revision-b-place-checks revision-b-spare-map-bad
 
 groute: $(BUILD)/groute.odb
 $(BUILD)/groute.odb: $(BUILD)/clock.odb $(BUILD)/groute.stamp
 	$(OPENROAD) flow/$(DESIGN)/groute.tcl > $(BUILD)/logs/groute.log 2>&1 || { tail -n 20 $(BUILD)/logs/groute.log; exit 1; }
+	$(call stage_steps,groute,$(GROUTE_STEPS))
 	@head -4 $(BUILD)/reports/groute_timing.txt
 
 route: $(BUILD)/route.odb
@@ -223,13 +244,11 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 include scripts/views.mk
 
 # SIGN-OFF
-# Five databases are built: release 1.1's final design, the status-lanes ECO on it, the spare base on the ECO,
-# the metal-only ECO on the spare base (eco/) and the speed grade (fast/fast.mk). A detailed route takes up to
-# 25 GB, the spare base's router rounds 35 GB and one sign-off 21 GB, on a machine of 47 GB, so the parts run
-# side by side only where two of them fit:
-# - the grade's sources to global route beside release 1.1's route,
-# - the grade's route beside the rest of release 1.1, the status-lanes ECO and the patched sources,
-# - the spare base and the metal-only ECO alone,
+# Release 2.0's databases are revision B (revision_b/revision_b.mk) and the speed grade (fast/fast.mk). Both
+# frozen checks start from release 1.1's floorplan database, which make floorplan builds in a few minutes.
+# A detailed route takes up to 25 GB and one sign-off 21 GB, on a machine of 47 GB, so:
+# - both flows to global route side by side,
+# - revision B's route alone, then the grade's route beside revision B's last stages and views,
 # - the sign-off command and the project's checks on each database, in two lanes.
 # Every part runs even when one fails, and the target fails if any did. A run with --record writes
 # runs/signoff.csv from both lanes, so record runs are made one configuration at a time instead.
@@ -242,23 +261,56 @@ SIGNOFF_LOGS := build/signoff/logs
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) --no-print-directory floorplan || status=1; \
 	$(MAKE) --no-print-directory fast-groute > $(SIGNOFF_LOGS)/fast_groute.log 2>&1 & side=$$!; \
-	$(MAKE) --no-print-directory route || status=1; \
+	$(MAKE) --no-print-directory revision-b-groute || status=1; \
 	wait $$side || status=1; \
 	cat $(SIGNOFF_LOGS)/fast_groute.log; \
+	$(MAKE) --no-print-directory revision-b-route || status=1; \
 	$(MAKE) --no-print-directory $(FAST_FLOW) views > $(SIGNOFF_LOGS)/fast_views.log 2>&1 & side=$$!; \
-	$(MAKE) --no-print-directory views eco-status eco-stop-source || status=1; \
+	$(MAKE) --no-print-directory $(B_FLOW) VIEW_SPARES=$(B_SPARES) views || status=1; \
 	wait $$side || status=1; \
 	cat $(SIGNOFF_LOGS)/fast_views.log; \
+	$(MAKE) --no-print-directory -k signoff-lane-fast > $(SIGNOFF_LOGS)/lane_fast.log 2>&1 & side=$$!; \
+	$(MAKE) --no-print-directory -k signoff-lane-revision-b || status=1; \
+	wait $$side || status=1; \
+	cat $(SIGNOFF_LOGS)/lane_fast.log; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check of revision B or the speed grade failed"; fi; \
+	exit $$status
+
+.PHONY: signoff-lane-revision-b signoff-lane-fast
+signoff-lane-revision-b:
+	@status=0; \
+	signoff run $(B_SIGNOFF) --out build/signoff/$(DESIGN)_b $(SIGNOFF_ARGS) || status=1; \
+	$(B_CHECKS); \
+	exit $$status
+
+signoff-lane-fast:
+	@status=0; \
+	signoff run $(FAST_SIGNOFF) --out build/signoff/$(DESIGN)_fast $(SIGNOFF_ARGS) || status=1; \
+	$(FAST_CHECKS); \
+	exit $$status
+
+# RELEASE 1.5
+# Release 1.1's final design, the status-lanes ECO on it, the spare base on the ECO and the metal-only ECO
+# on the spare base (eco/), built and judged as release 1.5 made them:
+# - release 1.1's route alone,
+# - the rest of release 1.1, the status-lanes ECO and the patched sources,
+# - the spare base and the metal-only ECO alone (its router rounds take 35 GB),
+# - the sign-off command and the project's checks on each database, in two lanes.
+signoff-1.5:
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) --no-print-directory route || status=1; \
+	$(MAKE) --no-print-directory views eco-status eco-stop-source || status=1; \
 	$(MAKE) --no-print-directory eco-stop || status=1; \
 	$(MAKE) --no-print-directory -k signoff-lane-status > $(SIGNOFF_LOGS)/lane_status.log 2>&1 & side=$$!; \
 	$(MAKE) --no-print-directory -k signoff-lane-release || status=1; \
 	wait $$side || status=1; \
 	cat $(SIGNOFF_LOGS)/lane_status.log; \
-	if [ $$status -ne 0 ]; then echo "make signoff: a check of release 1.1, an ECO, the spare base or the speed grade failed"; fi; \
+	if [ $$status -ne 0 ]; then echo "make signoff-1.5: a check of release 1.1, an ECO or the spare base failed"; fi; \
 	exit $$status
 
-# The lanes of the sign-off, on databases that are already built.
+# The lanes of release 1.5's sign-off, on databases that are already built.
 .PHONY: signoff-lane-release signoff-lane-status
 signoff-lane-release:
 	@status=0; \
@@ -266,8 +318,6 @@ signoff-lane-release:
 	$(MAKE) -k $(OWN_CHECKS) SCAN_STAGE=final || status=1; \
 	signoff run $(SPARES_SIGNOFF) --out build/signoff/$(DESIGN)_spares $(SIGNOFF_ARGS) || status=1; \
 	$(SPARES_CHECKS); \
-	signoff run $(FAST_SIGNOFF) --out build/signoff/$(DESIGN)_fast $(SIGNOFF_ARGS) || status=1; \
-	$(FAST_CHECKS); \
 	exit $$status
 
 signoff-lane-status:
