@@ -479,3 +479,79 @@ The lesser observations of the same review:
 - The tie nets drive 36 inputs each, within the kit's limits.
 - With the spare flops ungated the gated-flop share stays near 96%, above
   the 92% floor.
+
+Revision B
+==========
+
+The plan of revision B (specification, Revision B) was reviewed against the
+requirements, its limits and the project's scripts. It found three high and
+two medium faults, and the plan, the limits and the scripts were corrected as
+below. Its IDs B1 to B5 are not those of the section Two column banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The grade's frozen check started from release 1.1's final database.
+       Release 2.0's ``make signoff`` builds revision B and the grade and no
+       longer builds that database, so the check had nothing to start from.
+       Building it would add a third detailed route to the run.
+     - high
+     - Both frozen checks start from release 1.1's floorplan database,
+       which ``make floorplan`` builds in a few minutes and which already
+       holds the ports, pins, pin order and outline.
+     - sign-off's frozen check of ``ess_slice_fast`` and of ``ess_slice_b``
+       in the release 2.0 run
+   * - B2
+     - Spares placed by the flow break the released scan stitching, because
+       a spare flop's clock pin is tied and the tracing from the clock stops
+       there. The floorplan check also counts every scan flop, and on a
+       placement with spares only 7,810 of the 7,874 are on a chain.
+     - high
+     - The spares step runs after the placement stage has stitched the
+       chains. The floorplan, scan and gated-flop checks leave the spare
+       map's flops out. Revision B's extra steps (the spares, and the power
+       recovery while it was tried) are its own scripts run after a stage's
+       script, and the released stage scripts do not change.
+     - revision B's placement with spares, ``make revision-b-place-checks``
+       (floorplan and scan checks at placement, spare map) and the checks on
+       its final database
+   * - B3
+     - The plan kept the limit of 2% per rail. The chip's grid, built to
+       release 1.1's split, leaves the block 1.13% on VDD and 1.18% on VSS
+       (run record release-1.1), and release 1.5 already drops 1.176% on VSS
+       (run record eco-error-stop).
+     - high
+     - A locked limit of 1.13% on each rail, and the grade's grid below M9
+       with the M9 straps unchanged.
+     - sign-off's ``ir`` check of ``ess_slice_b``
+   * - B4
+     - The check that release 1.5 still builds was a rebuild of
+       ``ess_slice`` alone on the default 8 threads. Release 1.5 was built
+       on 10 (run record release-1.5), and the rebuild runs none of the ECO
+       procedures.
+     - medium
+     - Either no file that ``make signoff-1.5`` reads differs from release
+       1.5's commit, or one ``make signoff-1.5 NUM_THREADS=10`` in a clean
+       clone, judged by release 1.5's MD5 sums, the spare map and the record
+       check.
+     - the file list, the empty diff and the comparison of the Makefile's
+       dry runs (``make -n -B``) in the release 2.0 record
+   * - B5
+     - The aim and the goal rested on figures whose activities differ by
+       about 13%. The project's figure leaves the lattice read path at zero
+       activity, which sign-off counts at about 2.2 mW (run record
+       revision-b-breakdown), so a candidate judged by the project's figure
+       could meet the aim and miss the goal.
+     - medium
+     - Candidates are judged by sign-off's ``power_mw`` on the trial
+       database. The aim is 1.6 mW off release 1.5's 50.93 mW (49.3 mW),
+       against the goal of 49.5 mW.
+     - sign-off's power and goals checks of ``ess_slice_b``, and the
+       project's power ratios

@@ -92,6 +92,50 @@ for the next metal-only change, and it is written from the database by
 ``eco/spares/spare_map.tcl``. An ECO on the error-stop database must treat the
 ten spares that the run record *Metal-only ECO: error-stop* names as used.
 
+Revision B
+==========
+
+Revision B (``ess_slice_b``) is a new layout of the block at 1.0625 GHz with
+release 1.5's function, built from RTL with its spares placed by the flow
+and lower standard-cell power and area as its aim (see *ess_slice
+specification*, Revision B). In release 2.0 it is the block for 136 GBd, in
+place of the error-stop database, and the speed grade stays the block for
+144 GBd. The figures in the rest of these notes are release 1.1's. Revision
+B's timing, drop and power are given by its release run record.
+
+For an integrator the changes are these:
+
+- Nothing changes at the pins. The ports, pin order, pin shapes, positions
+  and layers, the outline of 188.244 × 156.870 um and the M9 supply straps
+  are those of the tables in these notes. Sign-off's frozen check holds the
+  ports, pins, pin order and outline against release 1.1's floorplan
+  database. The registers and cycle behaviour are release 1.5's, with
+  ``CTRL[9] stop_on_error``.
+- The clocks, modes and external delays are unchanged, and so are the
+  constraints the block is closed against.
+- Every view is new. ``make signoff`` writes the GDS, the abstract, the
+  netlist and the netlist with supplies, the SPEF, both SDCs and the SS and
+  FF timing models from revision B's final database into
+  ``build/ess_slice_b/views``, under the same file names as in Views, and
+  reads each back in the same way. The clock tree is new, so the clock
+  insertion, port-register offsets, pin capacitances and reference pins in
+  these notes do not carry over. They must be taken from revision B's views.
+- The chip's grid, built to release 1.1's split, needs no change. Revision
+  B's limit keeps the block within 1.13% on each rail, the share that grid
+  leaves it on VDD. Below M9 the block has the speed grade's grid (see Speed
+  grade 1.125 GHz), which the abstract's obstructions hide from the top.
+- Revision B's spare map, ``revision_b/spare_map.csv``, replaces release
+  1.5's for any later metal-only change. It has the same columns, and all 512
+  spares in it are unused. The ten spares that the error-stop ECO used are
+  not in revision B, because the field is synthesized from RTL.
+- Scan keeps 12 chains from ``scan_in[i]`` to ``scan_out[i]``. The flow
+  stitches them before the spares are placed, so they hold functional flops
+  only, and no spare flop is on a chain. Their lengths and order are
+  revision B's own and are written to
+  ``build/ess_slice_b/scan_chains_clock.txt``. The 64 spare flops are on no
+  clock and in no chain, and a tool that checks for unclocked registers lists
+  them. The spare map names them.
+
 Views
 =====
 

@@ -19,8 +19,11 @@ one label per cycle, so the slice delivers two amplitudes per cycle
 indices this consumes 3.5 client bits per cycle on average. The 256 slices of
 the DSP together give 544 G amplitudes/s, which is 136 GBd on four real
 dimensions.
-A second implementation at 1.125 GHz serves 144 GBd with the same function,
-ports and layout edges (see Speed grade 1.125 GHz).
+Release 2.0 holds two implementations of the block. Revision B is a new
+layout at 1.0625 GHz for 136 GBd with release 1.5's function (see Revision B),
+and the speed grade at 1.125 GHz serves 144 GBd with release 1.2's function
+(see Speed grade 1.125 GHz). Both have the same ports and layout edges as
+release 1.1.
 
 The label port carries exactly two labels a cycle. A third lane would add area
 without throughput, and one lane halves the throughput. The first synthesis
@@ -993,8 +996,8 @@ the released ``constraints/ess_slice.shift.sdc``. The released design file,
 synthesis and ECO scripts must still give release 1.3's netlists and
 databases byte for byte.
 
-The grade's ``[frozen]`` table starts from release 1.1's final database
-(``build/ess_slice/final.odb``) and keeps the ports, pins, pin order and
+The grade's ``[frozen]`` table starts from release 1.1's floorplan database
+(``build/ess_slice/floorplan.odb``) and keeps the ports, pins, pin order and
 outline, so sign-off fails on a pin that moves. The design review of the
 grade's plan is in *ess_slice design review*.
 
@@ -1194,6 +1197,391 @@ the SLVT cap above are the specification's targets as for the released
 design. The stage budget is the target of the loop changes. The SRAM
 windows, the dynamic power and the macro powers are estimates. This section
 gives no measured figure of the grade, which its run records give.
+
+Revision B
+==========
+
+Revision B is a new implementation of ``ess_slice`` at 1.0625 GHz, built from
+RTL through every stage of the flow. Its function is release 1.5's, which is
+release 1.1 with ``STATUS.group_lanes`` and ``CTRL[9] stop_on_error``, and it
+drops into the same slice array as release 1.1's layout. Inside the block the
+spares are placed by the flow among the cells they serve, the standard cells
+are to draw less power and take less area than in release 1.5, and the grid
+below M9 is the speed grade's.
+
+The sign-off configuration is ``signoff/ess_slice_b.toml`` (name
+``ess_slice_b``) with the locked limits ``signoff/ess_slice_b.limits.toml``.
+Revision B builds in ``build/ess_slice_b`` on 8 threads whatever
+``NUM_THREADS`` says, with the settings file ``flow/ess_slice_b/settings.tcl``
+and the make rules of ``revision_b/revision_b.mk``. Its sources in
+``build/ess_slice_b_source`` are the error-stop ECO's patched copy of the
+released RTL and bench (the status-lanes patches, then the error-stop
+patches), with revision B's own modules from ``revision_b/rtl/`` in place of
+the released ones. There are none so far. The design file
+``revision_b/design.json`` points the testbench, coverage, mutants and
+equivalence at these sources, so they judge revision B's RTL.
+
+What stays and what changes
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 1.5 (``ess_slice-error-stop``)
+     - Revision B
+   * - function
+     - release 1.1 with ``STATUS.group_lanes`` and ``CTRL[9]
+       stop_on_error``
+     - the same, synthesized from the patched RTL
+   * - ports, pins, pin order, outline
+     - release 1.1's
+     - release 1.1's, held by the ``[frozen]`` check
+   * - clocks and modes
+     - ``core_clk`` 941.18 ps and ``axi_clk`` 1,882.35 ps (synchronous
+       2:1), ``func`` and ``shift``
+     - the same
+   * - constraints, bench, model, vectors
+     - ``constraints/ess_slice.func.sdc`` and ``ess_slice.shift.sdc``, the
+       locked bench with both ECO patches
+     - the same, all locked
+   * - layout
+     - release 1.1's, with the status-lanes ECO, the spares and the
+       error-stop ECO added by script
+     - new, from synthesis on
+   * - spares
+     - 512 in the fill of the status-lanes ECO's layout, ten of them used
+       by the error-stop ECO
+     - 512 placed by the flow after placement, none used
+   * - grid below M9
+     - release 1.1's
+     - the speed grade's
+   * - M9 supply straps
+     - release 1.1's
+     - unchanged
+   * - clock tree
+     - BUFx12 root and leaf drivers, 475 dummy loads
+     - BUFx8 root, tree and leaf buffers, no dummy loads
+   * - static IR drop limit
+     - 2% per rail
+     - 1.13% per rail
+   * - goals
+     - throughput, die area and the ECO's frozen goals
+     - throughput, die area, ``power_mw`` ≤ 49.5 and ``cell_area_um2``
+       ≤ 7,046.57
+   * - scan
+     - 12 chains, chain 9 extended in metal to 651 flops
+     - 12 chains stitched by the flow, no spare flop on a chain
+   * - threads
+     - 10 in the release run
+     - 8
+
+The release 1.5 column is taken from run records release-1.5,
+eco-error-stop and revision-b-breakdown.
+
+The ``[frozen]`` table starts from release 1.1's floorplan database
+(``build/ess_slice/floorplan.odb``, which ``make floorplan`` builds in a few
+minutes) and keeps the ports, pins, pin order and outline. The grade's table
+starts from the same database, so release 2.0's run needs no detailed route of
+release 1.1.
+
+Power and area
+--------------
+
+Release 1.5's ``ess_slice-error-stop`` signs off at 50.93 mW (``power_mw``,
+the workload at TT) with 7,112.65 um² of standard cells, spares included (run
+record revision-b-breakdown). The macros account for 31.85 mW of it, an
+estimate that revision B does not change. Every saving must therefore come
+from the 19.08 mW of standard cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Release 1.5
+     - Goal (locked)
+     - Aim
+   * - ``power_mw``
+     - 50.93 mW
+     - 49.5 mW
+     - 49.3 mW (1.6 mW off)
+   * - ``cell_area_um2``, spares included
+     - 7,112.65 um²
+     - 7,046.57 um²
+     - within the goal
+
+The area goal is release 1.1's standard-cell area, with the 512 spares
+inside it. A candidate is judged by sign-off's ``power_mw`` and
+``cell_area_um2`` on its trial database (``signoff run
+signoff/ess_slice_b.toml -D build=FOLDER``). The project's power figure
+does not decide, because its setup leaves the 5,886 pins fed by the lattice
+read ports at zero activity. Sign-off counts about 2.2 mW on them (run record
+revision-b-breakdown). The aim keeps 0.2 mW under the goal.
+
+The breakdown of release 1.5 sets the budget by part, in sign-off's mW (run
+record revision-b-breakdown):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 12 42
+
+   * - Part
+     - Release 1.5
+     - Cut
+     - Main lever
+   * - column path
+     - 4.027
+     - 0.40
+     - column clock trees
+   * - lane 0
+     - 5.170
+     - 0.48
+     - lane clock tree with a compact placement
+   * - lane 1
+     - 5.291
+     - 0.48
+     - as lane 0
+   * - input path
+     - 0.356
+     - 0.02
+     - hold buffers
+   * - control, clock root and rest
+     - 1.764
+     - 0.16
+     - read-data buffers and wires
+   * - pass-through
+     - 2.472
+     - 0.09
+     - port and wire buffers
+   * - standard cells
+     - 19.081
+     - 1.63
+     -
+   * - macros (estimate)
+     - 31.847
+     - 0
+     -
+   * - ``power_mw``
+     - 50.928
+     - 1.63
+     - 49.30 after the cut
+
+By kind the cut is 1.07 mW of clock tree, 0.41 mW of repeaters and 0.15 mW
+of logic, hold buffers and leakage. The register clock pins (3.47 mW) are not
+reached by any lever. The clock tree plan below carries the tree's share.
+Most of the repeater share rested on drive recovery, which was tried and is
+not used (see Clock tree), so that share has no lever yet and is judged on
+the trial databases.
+
+Release 1.5 is 66.08 um² over the area goal. The breakdown budgets 60 um²
+from the column trees, 15 um² from the lane trees, 10 um² from hold buffers
+and 5 um² from drive recovery. Without drive recovery that gives
+7,027.65 um², 18.92 um² under the goal, which leaves room for hold buffers
+that the new tree may add. The largest single part is the 475 dummy loads
+(61.9 um²), which the tree plan drops.
+
+The half-load ratio must stay within 68% in ``make check-power``. Release 1.5
+reads 63.2% there and about 68.0% with the read path counted (an estimate,
+run record revision-b-breakdown). A cut in one lane lowers the full load
+twice as much as the half load and raises the ratio, while a cut in the
+shared parts lowers it. On the read-path basis the ratio stays at 68% or
+under only when the shared cut (column path, input path, control and clock
+root) is at least 0.02 mW plus 1.13 times the cut in one lane. The budget has
+0.58 mW against 0.48 mW a lane, where 0.56 mW is needed.
+
+Spares
+------
+
+Revision B has release 1.5's mix, 32 groups of the 16 LVT cells listed in
+Spare cells, Group, which come to 512 cells and 65.32 um². The flow places
+them. A step of revision B, ``flow/ess_slice_b/spares.tcl``, runs on the
+placed database after the placement stage has stitched the scan chains and
+before the clock tree. No spare flop is therefore on a chain, and the router
+sees the spares from its first pass.
+
+The step chooses the group centres from the placed cells. The cells to cover
+are every logic cell in the band below the lowest macro, and elsewhere every
+logic cell of the lanes, the column path and control. A group's gates stand
+along a short line through its centre, and its tie cell and two flops take
+the free places nearest the centre. The spares are fixed and dont_touch, and
+legalization moves the real cells round them. The step fails when a covered
+cell is beyond either limit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - From a covered logic cell to
+     - Limit
+     - Revision B's placement
+   * - the nearest spare gate
+     - 15 um
+     - 13.08 um
+   * - the nearest spare flop
+     - 40 um
+     - 16.53 um
+
+The figures are those that the step reported on revision B's placement,
+where it covered 46,487 cells. In release 1.5 the farthest band cell was
+37.7 um from a spare flop (run record spares).
+
+Every input of a spare is tied to its group's ``TIELOx1``, including the D,
+SE, SI and clock pins of the flops, and the outputs are left open. An ECO
+takes a spare as in release 1.5 (see Spare cells, Spare map).
+
+``flow/ess_slice_b/spare_map.tcl`` writes the spare map from a database, one
+line per spare with its instance, cell, place, orientation, group,
+dont_touch and whether its inputs are tied. The spares do not move after
+placement, so the map of every later database must equal the committed
+``revision_b/spare_map.csv``. ``make revision-b-spare-map`` writes the map of
+the final database (``B_MAP_STAGE=place`` for the placed one), checks the
+distances and compares the map with the committed one. ``make
+revision-b-spare-map-bad`` moves group 00 by 60 um
+(``tests/cases/spares/moved_group.tcl``) and passes only when the check fails
+on the distance.
+
+The project's checks count functional flops only. The floorplan check leaves
+the map's cells out of its copy of the database through its edit hook
+(``flow/ess_slice_b/leave_out_spares.tcl``). The scan shift and gated-flop
+checks take the map as a list of flops to leave out (``SCAN_SPARES``,
+``GATED_SPARES``), as in release 1.5, and the views' readback counts the
+spare flops' tied clock pins apart (``VIEW_SPARES``).
+
+Grid and IR drop
+----------------
+
+The requirement of at most 2% static drop per rail (see Power, Grid) is
+shared with the chip's grid. That grid was built to release 1.1's split,
+which leaves the block 1.13% on VDD and 1.18% on VSS (*ess_slice integration
+notes*, Supplies and IR drop). Revision B's locked limit is the smaller of
+the two, 1.13% on each rail. Release 1.5 drops 1.127% on VDD and 1.176% on
+VSS (run record eco-error-stop) and would miss it on VSS.
+
+Revision B therefore takes the speed grade's grid below M9:
+
+- M5 straps every 5.4 um at an offset of 2.748 um, so that a pair stands just
+  inside each side of the pass-through channel,
+- two more M5 pairs in each lattice channel,
+- M8 straps every 5.4 um in place of 10.8 um.
+
+M6, M7 and the M9 straps are unchanged, so the chip's grid lands where it did.
+On release 1.1's routed database this grid dropped 0.651% and 0.691% (run
+record grade-grid). Revision B's drop is judged by sign-off's ``ir`` check.
+
+Clock tree
+----------
+
+Revision B runs the released clock stage (see Clocking) with other options
+for the tree builder. The released stage gives the builder
+fixed options, under which the BUFx12 root buffer also drives every leaf and
+the builder adds dummy loads for balance. Revision B's settings wrap the tree
+command and put in BUFx8 as root, tree and leaf buffer, keep leaf clusters of
+16 sinks within 30 um, and add no dummy loads.
+
+.. list-table:: Clock stage on release 1.1's placed database
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Released options
+     - Revision B's options
+     - Limit
+   * - standard cells at full load, project's figure
+     - 14.02 mW
+     - 13.14 mW
+     -
+   * - latest ``core_clk`` register at SS
+     - 381.3 ps
+     - 397.5 ps
+     - 450 ps
+   * - ``core_clk`` register skew at SS
+     - 83.0 ps
+     - 88.0 ps
+     - 120 ps
+   * - dummy loads
+     - 475
+     - none
+     -
+
+The figures are from run record revision-b-clock. The saving of 0.88 mW is on
+the project's figure, which misses the read path, and on release 1.1's
+placement. Revision B's saving is judged by sign-off on its own placement.
+
+Drive recovery (``repair_timing -recover_power``) after the tree was tried
+and is not used. It gained at most 0.08 mW and cost 56 um², because the
+downsized drivers left hundreds of nets over the slew limit and the slew
+repair put back 797 to 1,388 buffers (run record revision-b-clock).
+
+Release 2.0
+-----------
+
+Release 2.0 holds the block's current databases, revision B for 136 GBd and
+the speed grade for 144 GBd. Release 1.5's four databases of release 1.1's
+layout (``ess_slice``, ``ess_slice-status``, ``ess_slice-spares`` and
+``ess_slice-error-stop``) keep building unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Target
+     - Work
+   * - ``make signoff``
+     - builds revision B and the grade, reads their views back, runs
+       sign-off and the project's checks on each, and fails if any fails
+   * - ``make signoff-1.5``
+     - builds and judges release 1.5's four databases as release 1.5 did
+   * - ``make signoff-revision-b``
+     - revision B's views, sign-off and project checks alone
+   * - ``make revision-b-STAGE``
+     - a stage of the flow for revision B in ``build/ess_slice_b``
+   * - ``make revision-b-place-checks``
+     - floorplan and scan checks on the placed database with spares, and
+       the spare map at placement
+   * - ``make revision-b-checks``
+     - the project's checks on revision B's final database
+   * - ``make revision-b-spare-map``, ``make revision-b-spare-map-bad``
+     - the spare map and its bad case
+
+The Makefile runs a configuration's own scripts after a stage's script
+(``PLACE_STEPS``, ``CLOCK_STEPS`` and ``GROUTE_STEPS``), each reading and
+rewriting the stage's database. Revision B sets ``PLACE_STEPS`` to its spares
+step. Release 1.1 and the grade set none.
+
+A detailed route takes up to 24.5 GB (run record release-1.5) and one
+sign-off 21.0 GB (*ess_slice design review*, Spare cells and metal-only ECO)
+on a machine of 47 GB. ``make signoff`` therefore runs in this order:
+
+- release 1.1's floorplan, from which both frozen checks start,
+- both flows to global route side by side,
+- revision B's detailed route alone,
+- the grade's route and views beside revision B's last stages and views,
+- the two sign-offs with the project's checks, in two lanes.
+
+The release run must end within 5 h 15 min.
+
+Release 1.5 is shown to build unchanged without rebuilding it. No file of
+``flow/ess_slice/``, ``flow/lib/``, ``flow/synth.tcl``, ``constraints/``,
+``rtl/``, ``tb/``, ``eco/`` or ``scripts/`` that release 1.5 reads may differ
+from release 1.5's commit (1536dfd), and ``make -n -B`` must give the same
+commands for release 1.5's targets as at that commit. The release 2.0 record
+lists the files with their empty diff and compares the dry runs. If a file
+does differ, one ``make signoff-1.5 NUM_THREADS=10`` in a clean clone takes
+the place of this, judged by release 1.5's MD5 sums, the spare map and the
+record check.
+
+Targets and results
+-------------------
+
+The limit of 1.13% per rail, the power and area goals and the frozen pins and
+outline are targets in revision B's limits and configuration, and the spare
+distances are limits of its spares step. The aim of 49.3 mW and the budgets
+are targets of the power work and are not locked. This section gives no figure of revision B's
+routed database. Its timing, power, area and drop and the verdicts of
+release 2.0 are in its run records. The design review of this plan is in
+*ess_slice design review*, Revision B.
 
 Spare cells
 ===========

@@ -344,6 +344,27 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - 0 router markers; no new checker marker in the ECO rounds
      - 0 in the judged rules
      - peak 41.6 GB summed over the run's processes; spares and error-stop as in their records
+   * - `revision-b-breakdown <revision-b-breakdown.rst>`_
+     - 0aa5fff
+     - release 1.5's final database (error-stop), power by part and kind at full, half and idle load
+       beside sign-off's 50.93 mW; budget of 1.63 mW to 49.30 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clock tree 4.49 mW, repeaters 5.05 mW of 19.08 mW in cells; read-path activity missing from the
+       project's power setup
+   * - `revision-b-clock <revision-b-clock.rst>`_
+     - 0aa5fff
+     - clock stage of release 1.1's placement with other tree options; drive recovery after the tree
+     - +0.3 to +7.1 ps (clock stage)
+     - 0
+     - met after repair
+     - n/a
+     - n/a
+     - BUFx8 throughout and no dummy loads: 14.02 to 13.14 mW (project's figure); recovery +56 um² for
+       0.08 mW, not used
 
 ``signoff.csv`` holds the main figures of the latest run of each configuration with ``--record``:
 closure-fanout for ``ess_slice``, eco-status-lanes for ``ess_slice-status``, grade-tree for

@@ -12,10 +12,10 @@ odb = "$build/final.odb"
 gds = "$build/final.gds"
 
 # FLOORPLAN
-# The grade drops into the same slice array, so its outline and pins are release 1.1's, which make
-# rebuilds in build/ess_slice.
+# The grade drops into the same slice array, so its outline and pins are release 1.1's, from release 1.1's
+# floorplan database (make floorplan), which places every pin and sets the outline.
 [frozen]
-start = "build/ess_slice/final.odb"
+start = "build/ess_slice/floorplan.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # MACROS
