@@ -6,7 +6,8 @@ B_FLOW_DIR := flow/$(DESIGN)_b
 # The router's result depends on the thread count, so revision B is built on 8 whatever the run's count.
 B_THREADS := 8
 B_FLOW    := BUILD=$(B_BUILD) SYNTH_SOURCE=$(B_SOURCE) SYNTH_PERIOD_PS=941 NUM_THREADS=$(B_THREADS) \
-             FLOW_SETTINGS=$(B_FLOW_DIR)/settings.tcl PLACE_STEPS=$(B_FLOW_DIR)/spares.tcl
+             FLOW_SETTINGS=$(B_FLOW_DIR)/settings.tcl PLACE_STEPS=$(B_FLOW_DIR)/spares.tcl \
+             CLOCK_STEPS=$(B_FLOW_DIR)/macro_gates.tcl
 B_SPARES  := $(B_DIR)/spare_map.csv
 
 .PHONY: revision-b-source revision-b-spare-map revision-b-spare-map-bad revision-b-place-checks revision-b-checks \

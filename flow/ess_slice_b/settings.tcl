@@ -30,8 +30,3 @@ if {[info commands released_clock_tree_synthesis] eq ""} {
         released_clock_tree_synthesis {*}$::clock_tree_options
     }
 }
-
-# DRIVE RECOVERY
-set recover_power_percent 100
-set recover_setup_margin 10
-set recover_slew_margin 0
