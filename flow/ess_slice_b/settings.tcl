@@ -15,12 +15,12 @@ set grid_straps {
 # CLOCK TREE
 # The released clock stage builds its tree with fixed options, under which the root buffer (BUFx12) also
 # drives every leaf and the builder adds dummy loads for balance (475 cells, 62 um2 in release 1.1). On
-# release 1.1's placement, BUFx8 throughout and no dummy loads took 0.88 mW off the standard cells at full
-# load with the latest register at 398 ps and a skew of 88 ps at SS (record revision-b-clock). Revision B
-# puts its own options in through a wrapper of the command.
+# release 1.1's placement, BUFx6f throughout and no dummy loads took 1.17 mW off the standard cells at
+# full load and 50 um2 off the area of BUFx8 throughout, with the latest register at 374 ps and a skew of
+# 63 ps at SS (record revision-b-clock). Revision B puts its own options in through a wrapper of the command.
 set clock_tree_options {
-    -root_buf BUFx8_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-    -tree_buf BUFx8_ASAP7_75t_L -sink_clustering_buffer BUFx8_ASAP7_75t_L -dont_use_dummy_load
+    -root_buf BUFx6f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+    -tree_buf BUFx6f_ASAP7_75t_L -sink_clustering_buffer BUFx6f_ASAP7_75t_L -dont_use_dummy_load
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30
 }
 if {[info commands released_clock_tree_synthesis] eq ""} {
