@@ -74,12 +74,34 @@ the first row. Latest register and skew are for core_clk at SS, against limits o
      - 16, 30 um
      - 13.142
      - 397.5, 88.0 ps
+   * - 16
+     - BUFx6f throughout, no dummy loads
+     - 16, 30 um
+     - 12.857
+     - 374.3, 62.7 ps
+   * - 17
+     - BUFx8 throughout, no dummy loads
+     - 24, 40 um
+     - 12.912
+     - 399.5, 58.6 ps
+   * - 18
+     - BUFx6f throughout, no dummy loads
+     - 24, 40 um
+     - 12.752
+     - 382.5, 63.4 ps
 
 A BUFx4 root and leaves (trials 10 and 11) put the latest register at 505.5 and 531.8 ps, over the
-limit. Trial 14 takes 0.88 mW off release 1.1's 14.02 mW with the most margin on insertion among the
-better trials, and it drops the 475 dummy loads (62 um² in release 1.1). Every trial met setup at the
-clock stage (worst +0.3 to +7.1 ps) and hold after repair. Revision B takes trial 14's options
-(``flow/ess_slice_b/settings.tcl``, section CLOCK TREE).
+limit. Without dummy loads the tree is both cheaper and earlier. The cell and macro area after the
+stage's repairs was 14,183 um² in release 1.1 and 14,095, 14,045, 14,051 and 14,021
+um² in trials 14, 16, 17 and 18, and the trials left 1,091, 910, 908 and 750 hold buffers against
+1,054 in release 1.1's clock stage. Every trial met setup at the clock stage (worst +0.1 to +7.1 ps)
+and hold after repair.
+
+Revision B takes trial 16's options (``flow/ess_slice_b/settings.tcl``, section CLOCK TREE): 1.17 mW
+off release 1.1's 14.02 mW and 138 um² off its area after the stage. Trial 18 came out 0.10 mW and
+24 um² better still, but it finished after revision B's run had started with trial 16's options, and
+its leaf nets of up to 24 registers within 40 um were not judged for clock-pin slew. It is the next
+candidate if the area or power goal needs more.
 
 Drive recovery
 ==============
@@ -129,4 +151,5 @@ Not checked
   setup, which misses the activity of the lattice read data (record revision-b-breakdown). Revision B's
   own figures are sign-off's, in its run records.
 - Trials 2, 3, 5, 6, 10, 11, 12 and 15 are not in the table: 2 and 5 were close to 1 and 8, 3 and 6 were
-  stopped, 10 and 11 missed the insertion limit, and 12 and 15 did not finish before the choice was made.
+  stopped, 10 and 11 missed the insertion limit, and 12 and 15 were not measured.
+- Trials 8 and 14 of the drive recovery table ran with BUFx8, before the change to BUFx6f.
