@@ -1217,7 +1217,8 @@ and the make rules of ``revision_b/revision_b.mk``. Its sources in
 ``build/ess_slice_b_source`` are the error-stop ECO's patched copy of the
 released RTL and bench (the status-lanes patches, then the error-stop
 patches), with revision B's own modules from ``revision_b/rtl/`` in place of
-the released ones. There are none so far. The design file
+the released ones. The only one is ``ess_sram_256x64``, the index macro
+wrapper with a clock gate (see Index macro clock gates). The design file
 ``revision_b/design.json`` points the testbench, coverage, mutants and
 equivalence at these sources, so they judge revision B's RTL.
 
@@ -1262,7 +1263,10 @@ What stays and what changes
      - unchanged
    * - clock tree
      - BUFx12 root and leaf drivers, 475 dummy loads
-     - BUFx8 root, tree and leaf buffers, no dummy loads
+     - BUFx6f root, tree and leaf buffers, no dummy loads
+   * - index macro clocks
+     - every edge
+     - gated to the cycles in which the macro is selected
    * - static IR drop limit
      - 2% per rail
      - 1.13% per rail
@@ -1292,8 +1296,9 @@ Power and area
 Release 1.5's ``ess_slice-error-stop`` signs off at 50.93 mW (``power_mw``,
 the workload at TT) with 7,112.65 um² of standard cells, spares included (run
 record revision-b-breakdown). The macros account for 31.85 mW of it, an
-estimate that revision B does not change. Every saving must therefore come
-from the 19.08 mW of standard cells.
+estimate, and the standard cells for 19.08 mW. The plan takes the saving from
+the standard cells. The index macros' clock gates (below) take a further share
+from the macros' estimate.
 
 .. list-table::
    :header-rows: 1
@@ -1477,7 +1482,7 @@ Revision B runs the released clock stage (see Clocking) with other options
 for the tree builder. The released stage gives the builder
 fixed options, under which the BUFx12 root buffer also drives every leaf and
 the builder adds dummy loads for balance. Revision B's settings wrap the tree
-command and put in BUFx8 as root, tree and leaf buffer, keep leaf clusters of
+command and put in BUFx6f as root, tree and leaf buffer, keep leaf clusters of
 16 sinks within 30 um, and add no dummy loads.
 
 .. list-table:: Clock stage on release 1.1's placed database
@@ -1490,29 +1495,60 @@ command and put in BUFx8 as root, tree and leaf buffer, keep leaf clusters of
      - Limit
    * - standard cells at full load, project's figure
      - 14.02 mW
-     - 13.14 mW
+     - 12.86 mW
      -
    * - latest ``core_clk`` register at SS
      - 381.3 ps
-     - 397.5 ps
+     - 374.3 ps
      - 450 ps
    * - ``core_clk`` register skew at SS
      - 83.0 ps
-     - 88.0 ps
+     - 62.7 ps
      - 120 ps
+   * - cell and macro area after the stage
+     - 14,183 um²
+     - 14,045 um²
+     - 
    * - dummy loads
      - 475
      - none
      -
 
-The figures are from run record revision-b-clock. The saving of 0.88 mW is on
-the project's figure, which misses the read path, and on release 1.1's
+The figures are from run record revision-b-clock (trial 16). The saving of
+1.17 mW is on the project's figure, which misses the read path, and on release 1.1's
 placement. Revision B's saving is judged by sign-off on its own placement.
 
 Drive recovery (``repair_timing -recover_power``) after the tree was tried
 and is not used. It gained at most 0.08 mW and cost 56 um², because the
 downsized drivers left hundreds of nets over the slew limit and the slew
 repair put back 797 to 1,388 buffers (run record revision-b-clock).
+
+Index macro clock gates
+-----------------------
+
+The macros' view charges the same clock energy on every edge of ``clk``,
+whether or not the macro is selected, about 2.86 mW for each macro at
+1.0625 GHz (run record revision-b-breakdown). At full load the index buffer
+selects each 256x64 macro in about one cycle of seventeen (``ce_in`` high
+5.9% of the time in sign-off's workload of release 1.5), while the lattice
+macros are selected in every cycle. Revision B's ``ess_sram_256x64`` clocks
+its macro through a clock gate enabled by ``select & ~scan_en``, the macro's
+own ``ce_in``. A cycle without ``ce_in`` leaves the macro as it was, so the
+read data and the cycle behaviour are unchanged, and the locked testbench,
+coverage and mutants pass on revision B's sources.
+
+The clock stage moves every macro's clock pin onto the early macro tap (see
+Clocking), which would leave the gate without a load. A step of revision B,
+``flow/ess_slice_b/macro_gates.tcl``, then puts each index macro's gate on
+the tap, between the macro's tap buffer and its clock pin, places it at the
+pin and repairs timing. The gate makes the index macros one cell delay later
+than the lattice macros, which stay within the macro check's 20 to 150 ps
+ahead of the core registers.
+
+The saving rests on the macros' typical-only view, which has no lower clock
+energy for a cycle without ``ce_in``. A real SRAM draws less on such a
+cycle, so the true saving is smaller than sign-off's figure shows. The
+standard-cell share of ``power_mw`` is therefore reported beside it.
 
 Release 2.0
 -----------
@@ -1548,7 +1584,8 @@ layout (``ess_slice``, ``ess_slice-status``, ``ess_slice-spares`` and
 The Makefile runs a configuration's own scripts after a stage's script
 (``PLACE_STEPS``, ``CLOCK_STEPS`` and ``GROUTE_STEPS``), each reading and
 rewriting the stage's database. Revision B sets ``PLACE_STEPS`` to its spares
-step. Release 1.1 and the grade set none.
+step and ``CLOCK_STEPS`` to its macro gate step. Release 1.1 and the grade set
+none.
 
 A detailed route takes up to 24.5 GB (run record release-1.5) and one
 sign-off 21.0 GB (*ess_slice design review*, Spare cells and metal-only ECO)
