@@ -365,9 +365,19 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - n/a
      - BUFx8 throughout and no dummy loads: 14.02 to 13.14 mW (project's figure); recovery +56 um² for
        0.08 mW, not used
+   * - `revision-b <revision-b.rst>`_
+     - d824092
+     - revision B from RTL to views, ``--record``: SIGNOFF FAIL, slack only (one hold path); 44.32 mW
+       (estimate), 7,010.88 um² with spares, IR 0.678%
+     - +0.17 ps extracted
+     - 0
+     - −8.3 ps at one scan-shift endpoint
+     - 0 at global route
+     - 0
+     - standard cells 17.84 mW against 19.08 mW; check-power and the final spare map fail
 
 ``signoff.csv`` holds the main figures of the latest run of each configuration with ``--record``:
 closure-fanout for ``ess_slice``, eco-status-lanes for ``ess_slice-status``, grade-tree for
-``ess_slice_fast``, spares for ``ess_slice-spares`` and eco-error-stop for
-``ess_slice-error-stop``. The check
+``ess_slice_fast``, spares for ``ess_slice-spares``, eco-error-stop for
+``ess_slice-error-stop`` and revision-b for ``ess_slice_b``. The check
 ``record`` holds later runs within 2% of them.

@@ -23,7 +23,8 @@ set clock_tree_options {
     -tree_buf BUFx6f_ASAP7_75t_L -sink_clustering_buffer BUFx6f_ASAP7_75t_L -dont_use_dummy_load
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30
 }
-if {[info commands released_clock_tree_synthesis] eq ""} {
+# Timing-only sessions (the views' readback) have no tree command, and leave it as it is.
+if {[info commands clock_tree_synthesis] ne "" && [info commands released_clock_tree_synthesis] eq ""} {
     rename clock_tree_synthesis released_clock_tree_synthesis
     proc clock_tree_synthesis {args} {
         puts "clock: tree options $::clock_tree_options"
