@@ -280,11 +280,11 @@ budget of its own in the requirements and takes the framer's 420 ps.
 Registers
 =========
 
-Registers are 32 bits wide at 12-bit byte addresses. Bits outside the listed
-fields read 0 and are ignored on write. An unmapped address answers SLVERR
-with read data 0. Domain *core* means the register lives in the core domain
-and is reset by ``rst_n``. Domain *AXI* means it lives on ``aclk`` and is
-reset by ``aresetn``.
+Registers are 32 bits wide at 12-bit byte addresses. Address bits 1:0 are
+ignored. Bits outside the listed fields read 0 and are ignored on a write
+that is not refused (below). An unmapped address answers SLVERR with read data 0. Domain *core* means the
+register lives in the core domain and is reset by ``rst_n``. Domain *AXI*
+means it lives on ``aclk`` and is reset by ``aresetn``.
 
 .. list-table::
    :header-rows: 1
@@ -321,10 +321,11 @@ reset by ``aresetn``.
      - ``STATUS``
      - RO
      - core
-     - [0] running (a group in flight), [1] primed, [2] input_empty (packer,
-       FIFO and staging), [3] staging_full, [5:4] group_lanes (from
-       release 1.2, reads at a group edge under Engine control),
-       [24:16] FIFO level 0 to 256
+     - [0] running (a group in flight), [1] primed (clear while a group runs
+       and while the column path primes, set as running falls after the last
+       group), [2] input_empty (packer, FIFO and staging), [3] staging_full,
+       [5:4] group_lanes (from release 1.2, reads at a group edge under
+       Engine control), [24:16] FIFO level 0 to 256
      - 0x0000_0004, primed sets when priming ends
    * - 0x010
      - ``ERRORS``
@@ -369,8 +370,9 @@ fields of the same register. Writes are refused in these cases:
 
 - ``CTRL`` with flush = 1 unless the engine is stopped.
 - ``ENERGY_LIMIT`` and ``INDEX_WIDTH`` unless the engine is stopped and
-  ``STATUS.input_empty`` is set, and unless the value is valid (Emax a
-  multiple of 8 from 64 to 896, width 1 to 112).
+  ``STATUS.input_empty`` is set, unless the value is valid (Emax a multiple
+  of 8 from 64 to 896, width 1 to 112), or with any bit set outside the
+  field.
 - ``LATTICE_CMD`` unless the engine is stopped, or with any value other than
   1 or 2.
 - ``STATUS``, ``BLOCK_COUNT`` and ``RESET_STATUS``, which are read-only.
@@ -647,7 +649,9 @@ effect as a longer one, and it neither creates nor loses a register request.
      - ``client_ready`` low
      - unaffected
    * - label port
-     - ``label_valid`` low, a group in progress is cut
+     - one more word can leave at the first edge that samples ``rst_n`` low,
+       ``label_valid`` is low from the next edge whatever the pulse length,
+       and a group in progress is cut
      - unaffected
    * - AXI port
      - core registers answer SLVERR at once, AXI registers answer normally,
@@ -670,10 +674,14 @@ access after each reset ends is accepted normally:
 - After an AXI reset, the ready signals rise once the stretched reset ends,
   and an access presented in the first cycle after ``aresetn`` rises waits
   for them and completes with its normal response.
-- After a core reset, an AXI access to a core register in the first cycle
-  after the internal reset ends is carried out normally. ``RESET_STATUS``
-  reads 0 from then on. A ``LATTICE_CMD`` in that window waits for the
-  priming that follows the reset.
+- After a core reset, the slave decides an access to a core register at the
+  ``aclk`` edge after its address handshake (for a write, the later of AW and
+  W), or later if it is still busy with another transaction. The access
+  answers SLVERR at once if the internal reset is still asserted at that edge
+  and is carried out normally otherwise, even when its handshake fell inside
+  the stretch. ``RESET_STATUS`` reads 0 from the end of the internal reset. A
+  ``LATTICE_CMD`` carried out then waits for the priming that follows the
+  reset.
 - After a core reset, ``client_ready`` stays low until firmware sets
   ``CTRL.input_enable``, and the first word offered then is accepted
   normally.

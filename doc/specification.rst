@@ -134,7 +134,9 @@ three counts from column n:
 
 After step 63 a non-zero index also flags the error. Labels are still
 produced after an error by the same rules. A valid index never flags. The error
-is reported as a sticky bit per lane.
+is reported as a sticky bit per lane. A lane reports a block at every step in
+which d(L) > ρ, and at step 63 also when the new index is non-zero, at most
+once a step.
 
 An index at or above N(ρ0) is a firmware error, but the flag is certain only
 for indices at or above the exact number of sequences within the limit. The
@@ -342,8 +344,9 @@ macro port. A read wins a collision, and the packer then holds its entry one
 cycle and keeps ``client_ready`` low while it holds one.
 
 The staging register holds 4 × ``LANES`` × 112 = 896 flops, which is one
-group at full width. At 32 bits a cycle in and 3.5 bits a cycle out, the
-FIFO absorbs a framer burst of about 256 × 112 / 28.5 ≈ 1,000 cycles.
+group at full width. At 18.7 bits a cycle in (the packer's rate at width
+112) and 3.5 bits a cycle out, the FIFO absorbs a framer burst of about
+256 × 112 / 15.2 ≈ 1,900 cycles.
 
 A flush (``CTRL`` bit 8) empties the packer, the FIFO and staging, and aborts
 a fill. It is accepted only while the engine is stopped.
@@ -836,14 +839,15 @@ specification. None breaks a requirement, and each is kept on purpose.
 
 - The packer writes one index a cycle but accepts a client word only when
   the word it holds has been used, so at width 112 it takes about 18.7 bits a
-  cycle (four words every seven cycles). The framer's bursts are absorbed by
+  cycle (seven words every twelve cycles). The framer's bursts are absorbed by
   the index FIFO, and the engine needs only 112 × 8 bits every 256 cycles.
 - A group that starts from idle, right after the previous group has ended,
   waits four cycles while the column path primes its first columns again. At
   full load groups follow back to back and this bubble does not occur.
 - The internal core reset is stretched by four core cycles after ``rst_n``
-  rises. An AXI access to core state in that time answers SLVERR, and
-  ``RESET_STATUS`` shows the stretch.
+  rises. An AXI access to core state answers SLVERR if the slave decides it
+  in that time, which it does at the ``aclk`` edge after the address
+  handshake. ``RESET_STATUS`` shows the stretch.
 - The plan gives the column register 16 gates, one per quarter and beat.
   Each bank has 15, because the 1,890 bits fill 14 words and 98 bits of a
   15th, and the 16th word of a column is never stored.
