@@ -140,6 +140,7 @@ include eco/spares/eco.mk
 include eco/error-stop/eco.mk
 include fast/fast.mk
 include revision_b/revision_b.mk
+include revision_b/stop_start.mk
 
 # CONTINUOUS INTEGRATION
 # Each signoff run has its own folder, since a run empties the folder it writes to.
@@ -148,6 +149,7 @@ include revision_b/revision_b.mk
 ci:
 	python3 model/ess_model.py --self-test
 	python3 model/make_cases.py --check
+	python3 model/make_stop_start_cases.py --check
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) eco-status-source
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_status
@@ -166,6 +168,7 @@ ci:
 	$(MAKE) revision-b-place
 	signoff run $(B_SIGNOFF) --early $(B_BUILD)/place.odb --out build/signoff/early_b
 	$(MAKE) revision-b-place-checks revision-b-spare-map-bad
+	$(MAKE) check-stop-start check-stop-start-released
 
 groute: $(BUILD)/groute.odb
 $(BUILD)/groute.odb: $(BUILD)/clock.odb $(BUILD)/groute.stamp

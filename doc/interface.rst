@@ -522,13 +522,27 @@ empty input.
 Stop on error
 -------------
 
-In release 1.5's ECO database (``ess_slice-error-stop``) firmware can have the
-engine stop on an index error instead of polling ``ERRORS`` while groups keep
-starting. While ``CTRL.stop_on_error`` is set, every cycle in which a lane
-reports an index error also clears ``CTRL.run``, at the same ``clk`` edge that
-sets the lane's ``ERRORS`` bit. The group in flight completes and no further
-group starts, as if firmware had written run = 0 in that cycle. With the field
+In release 1.5's ECO database (``ess_slice-error-stop``) and in revision B
+(``ess_slice_b``) firmware can have the engine stop on an index error instead
+of polling ``ERRORS`` while groups keep starting. While
+``CTRL.stop_on_error`` is set, every cycle in which a lane reports an index
+error also clears ``CTRL.run``, at the same ``clk`` edge that sets the lane's
+``ERRORS`` bit. The group in flight completes and no further group starts. A
+start decided in the cycle of the report is held off too, because the start
+decision reads run together with the report of its own cycle. With the field
 clear the slice behaves as release 1.2.
+
+Release 1.5's database does not hold off a start decided in the cycle of the
+report, and such a group runs in full before the engine stops. This happens
+in two cycles of a group:
+
+- group cycle 255, for an error first found at step 62 in slot 3, where the
+  staged group starts back to back,
+- group cycle 259, for an error found only after step 63 in slot 3, where a
+  group whose staging filled after cycle 255 starts from idle.
+
+Errors reported in any other cycle stop the engine in release 1.5 as in
+revision B.
 
 The field is a core-domain configuration bit like the other ``CTRL`` fields,
 so an AXI reset alone keeps it. After a stop, ``CTRL`` reads with run clear and
@@ -559,7 +573,8 @@ Integration notes.
      - stops the engine as a first error does
    * - index error found at the last step of a block
      - reported after the next group of back-to-back operation has started.
-       That group runs in full, and no group after it starts.
+       That group runs in full, and no group after it starts. A group that
+       does not follow back to back does not start.
 
 Firmware that must discard the labels of the group that ran on after such a
 stop counts them from ``BLOCK_COUNT``.

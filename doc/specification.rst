@@ -723,7 +723,12 @@ Load definitions and targets
 
 The power ratios use standard-cell power only, with activity from the
 testbench runs. The pass-through stage is excluded from every figure of both
-ratios.
+ratios. The macros' read data keeps the activity of the simulation, because
+``make check-power`` reads each macro through a power view whose read arc is
+combinational from ``addr_in``. The platform's view makes ``rd_out`` a
+register output without a function, which the timing tool leaves at zero
+activity together with every pin it feeds (about 2.2 mW at full and half
+load, run record revision-b-breakdown).
 
 .. list-table::
    :header-rows: 1
@@ -1207,8 +1212,10 @@ Revision B
 
 Revision B is a new implementation of ``ess_slice`` at 1.0625 GHz, built from
 RTL through every stage of the flow. Its function is release 1.5's, which is
-release 1.1 with ``STATUS.group_lanes`` and ``CTRL[9] stop_on_error``, and it
-drops into the same slice array as release 1.1's layout. Inside the block the
+release 1.1 with ``STATUS.group_lanes`` and ``CTRL[9] stop_on_error``, with
+the group start decision also reading the error report of its own cycle
+(*ess_slice interface*, Stop on error), and it drops into the same slice
+array as release 1.1's layout. Inside the block the
 spares are placed by the flow among the cells they serve, the standard cells
 are to draw less power and take less area than in release 1.5, and the grid
 below M9 is the speed grade's.
@@ -1221,8 +1228,13 @@ and the make rules of ``revision_b/revision_b.mk``. Its sources in
 ``build/ess_slice_b_source`` are the error-stop ECO's patched copy of the
 released RTL and bench (the status-lanes patches, then the error-stop
 patches), with revision B's own modules from ``revision_b/rtl/`` in place of
-the released ones. The only one is ``ess_sram_256x64``, the index macro
-wrapper with a clock gate (see Index macro clock gates). The design file
+the released ones and the patches in ``revision_b/patches/`` on top. The only
+own module is ``ess_sram_256x64``, the index macro wrapper with a clock gate
+(see Index macro clock gates). ``stop_start.patch`` gives the column fetch
+``start_enable``, which is ``cfg_run & ~error_stop`` from the configuration
+bank, in place of ``cfg_run`` in the start decision, and
+``stop_start_tb.patch`` adds the bench run ``stop_start`` that ``make
+check-stop-start`` runs. The design file
 ``revision_b/design.json`` points the testbench, coverage, mutants and
 equivalence at these sources, so they judge revision B's RTL.
 
@@ -1238,8 +1250,10 @@ What stays and what changes
      - Revision B
    * - function
      - release 1.1 with ``STATUS.group_lanes`` and ``CTRL[9]
-       stop_on_error``
-     - the same, synthesized from the patched RTL
+       stop_on_error``; a start decided in the cycle of an error report
+       still runs
+     - the same, with that start held off, synthesized from the patched
+       RTL
    * - ports, pins, pin order, outline
      - release 1.1's
      - release 1.1's, held by the ``[frozen]`` check

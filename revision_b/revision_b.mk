@@ -7,22 +7,26 @@ B_FLOW_DIR := flow/$(DESIGN)_b
 B_THREADS := 8
 B_FLOW    := BUILD=$(B_BUILD) SYNTH_SOURCE=$(B_SOURCE) SYNTH_PERIOD_PS=941 NUM_THREADS=$(B_THREADS) \
              FLOW_SETTINGS=$(B_FLOW_DIR)/settings.tcl PLACE_STEPS=$(B_FLOW_DIR)/spares.tcl \
-             CLOCK_STEPS=$(B_FLOW_DIR)/macro_gates.tcl
+             CLOCK_STEPS=$(B_FLOW_DIR)/macro_gates.tcl GROUTE_STEPS=$(B_FLOW_DIR)/scan_hold.tcl
 B_SPARES  := $(B_DIR)/spare_map.csv
 
 .PHONY: revision-b-source revision-b-spare-map revision-b-spare-map-bad revision-b-place-checks revision-b-checks \
         signoff-revision-b
 
 # SOURCES
-# Revision B's function is release 1.5's, so its sources are the error-stop ECO's patched copy, with
-# revision B's own modules in place of the released ones.
+# Revision B's function is release 1.5's with the start decision mended (a stop reported in a cycle also holds
+# off a start decided in that cycle), so its sources are the error-stop ECO's patched copy, with revision B's
+# own modules in place of the released ones and the patches in revision_b/patches on top.
+B_PATCHES := $(sort $(wildcard $(B_DIR)/patches/*.patch))
+
 $(B_SOURCE)/source.stamp: $(STOP_SOURCE)/source.stamp FORCE
-	$(call stamp,$(STOP_SOURCE)/source.stamp $(sort $(wildcard $(B_DIR)/rtl/*.sv)))
+	$(call stamp,$(STOP_SOURCE)/source.stamp $(sort $(wildcard $(B_DIR)/rtl/*.sv)) $(B_PATCHES))
 
 $(B_SOURCE)/rtl/ess_slice.sv: $(B_SOURCE)/source.stamp $(STOP_SOURCE)/synth/synth.v
 	rm -rf $(B_SOURCE)/rtl $(B_SOURCE)/tb
 	cp -r $(STOP_SOURCE)/rtl $(STOP_SOURCE)/tb $(B_SOURCE)/
 	$(if $(wildcard $(B_DIR)/rtl/*.sv),cp $(wildcard $(B_DIR)/rtl/*.sv) $(B_SOURCE)/rtl/)
+	for patch in $(B_PATCHES); do patch -s -p1 -d $(B_SOURCE) < $$patch || exit 1; done
 	@touch $@
 
 revision-b-source: $(B_SOURCE)/rtl/ess_slice.sv
@@ -78,7 +82,8 @@ B_CHECKS = \
 	    CHECK_EDIT=$(B_FLOW_DIR)/leave_out_spares.tcl CHECK_SPARES=$(B_SPARES) \
 	    POWER_DIR=$(B_BUILD)/power POWER_REPORTS=$(B_BUILD)/power_reports \
 	    -k check-floorplan check-scan check-clock check-power power-reports || status=1; \
-	$(MAKE) --no-print-directory revision-b-spare-map || status=1
+	$(MAKE) --no-print-directory revision-b-spare-map || status=1; \
+	$(MAKE) --no-print-directory check-stop-start || status=1
 
 revision-b-checks:
 	@status=0; $(B_CHECKS); exit $$status

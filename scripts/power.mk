@@ -2,7 +2,7 @@ POWER_DIR     ?= build/power
 POWER_REPORTS ?= build/power_reports
 POWER_CASES   := tests/cases/power
 
-.PHONY: check-power check-power-bad power-reports
+.PHONY: check-power check-power-bad check-power-read-bad power-reports
 
 # IDLE AND HALF-LOAD POWER RATIOS
 check-power:
@@ -24,6 +24,16 @@ check-power-bad: $(POWER_DIR)/full.vcd
 	@grep "^FAIL power_ratios: idle load at 100.0% of full load" $(POWER_DIR)/bad.log || \
 	    { echo "power_ratios failed, but not on the idle ratio"; tail -n 5 $(POWER_DIR)/bad.log; exit 1; }
 	@echo "power_ratios rejected the idle load with full-load activity"
+
+# The case clears the macros' read data after each dump is read. The check must fail, and on the read data.
+check-power-read-bad: $(POWER_DIR)/full.vcd
+	@if POWER_DIR=$(POWER_DIR) POWER_EDIT=$(POWER_CASES)/read_data_cleared.tcl scripts/power_ratios.sh \
+	    > $(POWER_DIR)/read_bad.log 2>&1; then \
+	    echo "power_ratios passed macro read data without activity"; exit 1; \
+	fi
+	@grep "^FAIL power_ratios: full load: 640 read-data pins of 6 macros take no activity" $(POWER_DIR)/read_bad.log || \
+	    { echo "power_ratios failed, but not on the read data"; tail -n 5 $(POWER_DIR)/read_bad.log; exit 1; }
+	@echo "power_ratios rejected macro read data without activity"
 
 # BREAKDOWN BY GROUP
 # The breakdown reads the database copy and the activity of the last check-power run, as check-power-bad does.

@@ -14,8 +14,30 @@ proc fail {message} {
 # DATABASE AND CONSTRAINTS AT TT
 # The power targets name no corner, so they are judged at the typical one (0.7 V, 25 C), as the sign-off
 # command judges power.
-foreach lib [concat [dict get $corner_libs tt] $macro_libs] {
+foreach lib [dict get $corner_libs tt] {
     read_liberty $lib
+}
+
+# MACRO POWER VIEWS
+# The platform's macro views give rd_out a rising_edge arc from clk and no function, so the timing tool
+# takes the read data for a register output and leaves it, and every pin that it feeds, at zero activity
+# whatever the dump says. Power is read with a copy of each view whose read arc runs from addr_in as a
+# combinational arc, so the read data keeps the activity of the simulated macro. Nothing is timed here.
+foreach lib $macro_libs {
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    set start [string first "bus(rd_out)" $text]
+    if {$start < 0 || ![regexp -start $start -indices \
+            {related_pin\s*:\s*"?clk"?\s*;\s*timing_type\s*:\s*rising_edge\s*;} $text arc]} {
+        fail "no read arc from clk in $lib"
+    }
+    set text [string replace $text {*}$arc {related_pin : "addr_in" ; timing_type : combinational ;}]
+    set view $power_dir/[file rootname [file tail $lib]]_power.lib
+    set channel [open $view w]
+    puts -nonewline $channel $text
+    close $channel
+    read_liberty $view
 }
 read_db $power_dir/design.odb
 set ::clock_tree_built [expr {$stage ne "place"}]
@@ -172,6 +194,18 @@ proc read_activity {load vcd annotation} {
         fail "no activity for $load load ($vcd)"
     }
     read_vcd -scope power_dump/u_bench/dut $vcd
+
+    # Read data from the dump
+    set blind 0
+    set macros [get_cells -filter "ref_name=~fakeram_*"]
+    foreach pin [get_pins -of_objects $macros -filter "direction==output"] {
+        if {[lindex [get_property $pin activity] 2] ne "vcd"} {
+            incr blind
+        }
+    }
+    if {[llength $macros] != 6 || $blind > 0} {
+        fail "$load load: $blind read-data pins of [llength $macros] macros take no activity from $vcd"
+    }
 
     report_activity_annotation > $annotation
     set annotated 0

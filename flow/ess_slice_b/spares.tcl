@@ -85,9 +85,20 @@ foreach inst [covered_cells] {
         incr band_count
     }
 }
+# Repair at the clock tree and global route adds buffers after this step, and those in the band count as band
+# cells on the final database. The band's whole row area is therefore covered as well, by points every 2.7 um
+# across it and every 2.16 um (eight rows) up it.
+set core [$block getCoreArea]
+set band_points 0
+for {set y [expr {[microns [$core yMin]] + 0.54}]} {$y < $band_top} {set y [expr {$y + 2.16}]} {
+    for {set x [expr {[microns [$core xMin]] + 1.35}]} {$x < [microns [$core xMax]]} {set x [expr {$x + 2.7}]} {
+        lappend cell_points $x $y
+        incr band_points
+    }
+}
 set cell_count [expr {[llength $cell_points] / 2}]
-puts [format "spares: %d logic cells below %.3f um and %d more of the lanes, the column path and control, %d to cover" \
-    $band_count $band_top [expr {$cell_count - $band_count}] $cell_count]
+puts [format "spares: %d logic cells below %.3f um, %d points of the band's rows and %d more cells of the lanes, the column path and control, %d to cover" \
+    $band_count $band_top $band_points [expr {$cell_count - $band_count - $band_points}] $cell_count]
 
 # ROWS AND KEEP-OUTS
 # A group may stand in a soft blockage or in the pass-through channel only for cells that no clear place
