@@ -84,7 +84,9 @@ ECO: error-stop*). Release 1.4's three databases are unchanged.
   only (see *ess_slice interface*, Stop on error). Nothing changes at the pins
   or in the base layers. The netlist, the GDS above the base layers and the
   timing views are new, and scan chain 9 has 651 flops. Firmware that writes
-  ``CTRL`` with bit 9 clear sees release 1.2's behaviour.
+  ``CTRL`` with bit 9 clear sees release 1.2's behaviour. With bit 9 set, a
+  group whose start is decided in the cycle of an error report still runs in
+  full before the engine stops.
 
 The spare map ``eco/spares/spare_map.csv`` lists each spare with its cell,
 place, group, dont_touch and whether its inputs are still tied. It is the list
@@ -110,7 +112,9 @@ For an integrator the changes are these:
   are those of the tables in these notes. Sign-off's frozen check holds the
   ports, pins, pin order and outline against release 1.1's floorplan
   database. The registers and cycle behaviour are release 1.5's, with
-  ``CTRL[9] stop_on_error``.
+  ``CTRL[9] stop_on_error``, except that an error report also holds off a
+  group start decided in its own cycle, which release 1.5's database lets
+  run (see *ess_slice interface*, Stop on error).
 - The clocks, modes and external delays are unchanged, and so are the
   constraints the block is closed against.
 - Every view is new. ``make signoff`` writes the GDS, the abstract, the

@@ -1801,7 +1801,11 @@ While it is set, every cycle in which a lane reports an index error also
 clears ``CTRL.run``, at the same clock edge that sets the lane's ``ERRORS``
 bit. The report counts whether or not that bit was already set. The group in
 flight completes and no further group starts, as if firmware had written
-run = 0 in that cycle.
+run = 0 in that cycle. A write of run = 0 does not stop a start decided in
+the cycle it is applied, and neither does the report, so a group whose start
+falls in the cycle of a report runs in full. This happens after reports in
+group cycles 255 and 259 (*ess_slice interface*, Stop on error). Revision B
+holds that start off, and the error-stop database keeps the behaviour.
 
 With the field clear the block behaves as release 1.2. Nothing else changes
 at the ports or in the registers. The outcomes where a stop meets a register
