@@ -81,7 +81,7 @@ B_CHECKS = \
 	$(MAKE) --no-print-directory $(B_FLOW) CHECK_DIR=$(B_BUILD)/checks SCAN_STAGE=final SCAN_SPARES=$(B_SPARES) \
 	    CHECK_EDIT=$(B_FLOW_DIR)/leave_out_spares.tcl CHECK_SPARES=$(B_SPARES) \
 	    POWER_DIR=$(B_BUILD)/power POWER_REPORTS=$(B_BUILD)/power_reports \
-	    -k check-floorplan check-scan check-clock check-power power-reports || status=1; \
+	    -k check-floorplan check-scan check-clock check-power check-power-read-bad power-reports || status=1; \
 	$(MAKE) --no-print-directory revision-b-spare-map || status=1; \
 	$(MAKE) --no-print-directory check-stop-start || status=1
 

@@ -75,6 +75,12 @@ Standard cells without the pass-through, at TT, from ``make check-power`` with t
      - 0.483 mW
      - 67.6%
      - 4.3%
+   * - release 1.1, global route
+     - 16.204 mW
+     - 11.028 mW
+     - 1.514 mW
+     - 68.1% (fails)
+     - 9.3%
    * - grade ``ess_slice_fast``, global route
      - 17.988 mW
      - 12.397 mW
@@ -89,5 +95,12 @@ Standard cells without the pass-through, at TT, from ``make check-power`` with t
      - 8.8%
 
 The global-route figures use the placement estimate of the parasitics, as the check does at that
-stage. Revision B's half-load leakage reads 0.116 mW here, where the first full run read 38.2 mW of
+stage. Release 1.1's global route is the layout under all four of release 1.5's databases, which were
+not rebuilt to their final stages in this run, and its 68.1% agrees with the 68.0% estimated in record
+revision-b-breakdown for the error-stop database. The idle ratios stay well within 15%. Both misses
+stand in ``signoff/pending`` (``check-power-1.5`` and ``check-power-fast``). The read path's share is
+the same at full and half load, because the column fetch reads the lattice at every step of every
+group whatever the lane enables, so no change of the check's set-up moves it. Meeting the ratio would
+take a design change, such as holding the column banks' D inputs between reads, which is not made in
+the released databases. Revision B's half-load leakage reads 0.116 mW here, where the first full run read 38.2 mW of
 non-physical leakage with the platform's views. Its mechanism was not traced.
