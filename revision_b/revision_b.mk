@@ -94,3 +94,10 @@ signoff-revision-b: revision-b-source
 	signoff run $(B_SIGNOFF) --out build/signoff/$(DESIGN)_b $(SIGNOFF_ARGS) || status=1; \
 	$(B_CHECKS); \
 	exit $$status
+
+# PICTURE
+# The final layout with the spare gates in red and the spare flops in green.
+.PHONY: revision-b-picture
+revision-b-picture: $(B_BUILD)/final.odb
+	klayout -zz -rd def_path=$(B_BUILD)/final.def -rd lefs=$(LEFS) -rd spare_map=$(B_SPARES) \
+	    -rd picture=$(B_BUILD)/reports/revision_b_layout.png -r $(SPARES_DIR)/picture.py

@@ -376,8 +376,29 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - 0
      - standard cells 17.84 mW against 19.08 mW; check-power and the final spare map fail
 
+   * - `power-read-path <power-read-path.rst>`_
+     - e0c7612
+     - the power check with macro power views, on release 1.1's placement and global route, the grade's
+       and revision B's global route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - half-load ratios 68.1% (release 1.1's layout) and 68.9% (grade), over 68%; revision B 67.2%
+   * - `revision-b-2 <revision-b-2.rst>`_
+     - dfbc478
+     - revision B from RTL to views, ``--record``: SIGNOFF OPEN, goals only (cell area); 44.66 mW
+       (estimate), IR 0.696%
+     - +7.45 ps extracted
+     - 0
+     - +0.72 ps
+     - 0 at global route
+     - 0
+     - 7,099.57 um² with spares, 53 um² over the goal; check-clock fails at FF (72.4 ps)
+
 ``signoff.csv`` holds the main figures of the latest run of each configuration with ``--record``:
 closure-fanout for ``ess_slice``, eco-status-lanes for ``ess_slice-status``, grade-tree for
 ``ess_slice_fast``, spares for ``ess_slice-spares``, eco-error-stop for
-``ess_slice-error-stop`` and revision-b for ``ess_slice_b``. The check
+``ess_slice-error-stop`` and revision-b-2 for ``ess_slice_b``. The check
 ``record`` holds later runs within 2% of them.

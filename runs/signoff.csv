@@ -87,18 +87,18 @@ ess_slice_b,bench_half_from_ns,39014.3
 ess_slice_b,bench_half_to_ns,41665.1
 ess_slice_b,bench_idle_from_ns,3763.29
 ess_slice_b,bench_idle_to_ns,6589.29
-ess_slice_b,cell_area_um2,7010.88
+ess_slice_b,cell_area_um2,7099.57
 ess_slice_b,core_area_um2,28057.6
 ess_slice_b,die_area_um2,29529.8
 ess_slice_b,excepted_endpoints,0
 ess_slice_b,exceptions,2
-ess_slice_b,hold_slack_ns,-0.008292
+ess_slice_b,hold_slack_ns,0.000723
 ess_slice_b,period_ns,0.94118
-ess_slice_b,power_mw,44.3233
-ess_slice_b,setup_slack_ns,0.000167
-ess_slice_b,synth_cells,45875
+ess_slice_b,power_mw,44.6572
+ess_slice_b,setup_slack_ns,0.00745
+ess_slice_b,synth_cells,46038
 ess_slice_b,timed_endpoints,33124
-ess_slice_b,wire_length_um,577167
+ess_slice_b,wire_length_um,593645
 ess_slice_fast,bench_amplitudes_per_cycle,2
 ess_slice_fast,bench_cycles,59753
 ess_slice_fast,bench_full_from_ns,36430.8
