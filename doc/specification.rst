@@ -1405,9 +1405,9 @@ and 5 um² from drive recovery. Without drive recovery that gives
 that the new tree may add. The largest single part is the 475 dummy loads
 (61.9 um²), which the tree plan drops.
 
-The half-load ratio must stay within 68% in ``make check-power``. Release 1.5
-reads 63.2% there and about 68.0% with the read path counted (an estimate,
-run record revision-b-breakdown). A cut in one lane lowers the full load
+The half-load ratio must stay within 68% in ``make check-power``, which
+counts the lattice read path. Release 1.5's layout reads 68.1% there on its
+global routes (run record power-read-path), over the limit. A cut in one lane lowers the full load
 twice as much as the half load and raises the ratio, while a cut in the
 shared parts lowers it. On the read-path basis the ratio stays at 68% or
 under only when the shared cut (column path, input path, control and clock
