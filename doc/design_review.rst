@@ -552,6 +552,8 @@ below. Its IDs B1 to B5 are not those of the section Two column banks.
      - medium
      - Candidates are judged by sign-off's ``power_mw`` on the trial
        database. The aim is 1.6 mW off release 1.5's 50.93 mW (49.3 mW),
-       against the goal of 49.5 mW.
+       against the goal of 49.5 mW. ``make check-power`` now reads the
+       macros through power views that keep the read data's activity (run
+       record power-read-path).
      - sign-off's power and goals checks of ``ess_slice_b``, and the
        project's power ratios
