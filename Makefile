@@ -140,7 +140,7 @@ include eco/spares/eco.mk
 include eco/error-stop/eco.mk
 include fast/fast.mk
 include revision_b/revision_b.mk
-include revision_b/stop_start.mk
+include eco/error-stop/stop_start.mk
 
 # CONTINUOUS INTEGRATION
 # Each signoff run has its own folder, since a run empties the folder it writes to.
@@ -168,7 +168,7 @@ ci:
 	$(MAKE) revision-b-place
 	signoff run $(B_SIGNOFF) --early $(B_BUILD)/place.odb --out build/signoff/early_b
 	$(MAKE) revision-b-place-checks revision-b-spare-map-bad
-	$(MAKE) check-stop-start check-stop-start-released
+	$(MAKE) check-stop-start check-stop-start-released check-stop-start-unmended
 
 groute: $(BUILD)/groute.odb
 $(BUILD)/groute.odb: $(BUILD)/clock.odb $(BUILD)/groute.stamp

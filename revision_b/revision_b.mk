@@ -14,19 +14,16 @@ B_SPARES  := $(B_DIR)/spare_map.csv
         signoff-revision-b
 
 # SOURCES
-# Revision B's function is release 1.5's with the start decision mended (a stop reported in a cycle also holds
-# off a start decided in that cycle), so its sources are the error-stop ECO's patched copy, with revision B's
-# own modules in place of the released ones and the patches in revision_b/patches on top.
-B_PATCHES := $(sort $(wildcard $(B_DIR)/patches/*.patch))
+# Revision B's function is release 1.5's, so its sources are the error-stop ECO's patched copy with revision B's
+# own modules in place of the released ones.
 
 $(B_SOURCE)/source.stamp: $(STOP_SOURCE)/source.stamp FORCE
-	$(call stamp,$(STOP_SOURCE)/source.stamp $(sort $(wildcard $(B_DIR)/rtl/*.sv)) $(B_PATCHES))
+	$(call stamp,$(STOP_SOURCE)/source.stamp $(sort $(wildcard $(B_DIR)/rtl/*.sv)))
 
 $(B_SOURCE)/rtl/ess_slice.sv: $(B_SOURCE)/source.stamp $(STOP_SOURCE)/synth/synth.v
 	rm -rf $(B_SOURCE)/rtl $(B_SOURCE)/tb
 	cp -r $(STOP_SOURCE)/rtl $(STOP_SOURCE)/tb $(B_SOURCE)/
 	$(if $(wildcard $(B_DIR)/rtl/*.sv),cp $(wildcard $(B_DIR)/rtl/*.sv) $(B_SOURCE)/rtl/)
-	for patch in $(B_PATCHES); do patch -s -p1 -d $(B_SOURCE) < $$patch || exit 1; done
 	@touch $@
 
 revision-b-source: $(B_SOURCE)/rtl/ess_slice.sv

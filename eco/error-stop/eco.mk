@@ -1,12 +1,15 @@
 STOP_DIR     := eco/error-stop
 STOP_SOURCE  := build/$(DESIGN)_error_stop_source
-STOP_PATCHES := $(ECO_PATCHES) $(STOP_DIR)/rtl.patch $(STOP_DIR)/tb.patch
+STOP_MEND    := $(STOP_DIR)/stop_start.patch
+STOP_PATCHES := $(ECO_PATCHES) $(STOP_DIR)/rtl.patch $(STOP_MEND) $(STOP_DIR)/tb.patch $(STOP_DIR)/stop_start_tb.patch
 STOP_SIGNOFF := signoff/$(DESIGN)_error_stop.toml
 
 .PHONY: eco-stop-source
 
 # PATCHED SOURCES
-# The status-lanes patches go first, since the field is added to release 1.2's function.
+# The status-lanes patches go first, since the field is added to release 1.2's function. rtl.patch adds the
+# field and the stop, stop_start.patch has the column fetch's start decision read run together with the report
+# of its own cycle, and the two bench patches add the field's cases and the directed run stop_start.
 $(STOP_SOURCE)/source.stamp: FORCE
 	$(call stamp,$(RTL) tb/ess_slice_tb.sv tb/README.rst $(STOP_PATCHES) flow/synth.tcl)
 
