@@ -294,9 +294,10 @@ signoff-lane-fast:
 	$(FAST_CHECKS); \
 	exit $$status
 
-# RELEASE 1.5
+# RELEASE 1.5 AND THE MENDED ERROR-STOP DATABASE
 # Release 1.1's final design, the status-lanes ECO on it, the spare base on the ECO and the metal-only ECO
-# on the spare base (eco/), built and judged as release 1.5 made them:
+# on the spare base (eco/), built and judged as release 1.5 made them, with the metal-only ECO's start
+# decision mended (eco/error-stop/stop_start.patch):
 # - release 1.1's route alone,
 # - the rest of release 1.1, the status-lanes ECO and the patched sources,
 # - the spare base and the metal-only ECO alone (its router rounds take 35 GB),

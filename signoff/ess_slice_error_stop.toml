@@ -34,13 +34,14 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The rerouted nets are the 26 on the ten spares used: ten new ones, the three tie nets that the spares
+# The rerouted nets are the 27 on the eleven spares used: eleven new ones, the three tie nets that the spares
 # leave, and thirteen start nets that gain a load (control_apply and its inverse, write_data[9], a copy of
 # the core reset, both lanes' error reports, the old gate enable and run D input, the register part of
-# transfer bit 9, the CTRL decode, the configuration clock leaf, its scan enable and cfg_run's QN).
+# transfer bit 9, the CTRL decode, the configuration clock leaf, its scan enable and cfg_run's QN, which also
+# leaves the start decision for the new net).
 [[goal]]
 figure = "nets_rerouted"
-max = 26
+max = 27
 
 # MACROS
 [[macro]]

@@ -211,6 +211,42 @@ join_pins [find_inst cfg_run_reg] [dict create D $run_d_new]
 join_pins [take_spare OR2x2 [list $gate_enable $error_stop]] [dict create A $gate_enable B $error_stop Y $enable_new]
 join_pins $gate [dict create ENA $enable_new]
 
+# START DECISION
+# The column fetch decides a start as !group_start = OR3(OA21(group_active + !primed, !group_last), !cfg_run,
+# !staging_full). Its run input takes !cfg_run + error_stop, so that the decision reads run together with the
+# report of its own cycle and no group starts in the cycle of an error stop.
+proc root_net {net} {
+    while {[$net getFirstOutput] ne "NULL" && [string match BUFx* [[[driver $net] getMaster] getName]]} {
+        set net [input_net [driver $net] A]
+    }
+    return $net
+}
+set run_n [pin_net cfg_run_reg QN]
+set staging_n [pin_net staging_full_reg QN]
+set last_n [pin_net u_column_fetch.group_last_reg QN]
+set decisions {}
+foreach iterm [$run_n getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match OR3x* [[$inst getMaster] getName]]} continue
+    set others [lsearch -all -inline -not -exact [lmap pin {A B C} {input_net $inst $pin}] $run_n]
+    if {[llength $others] != 2} continue
+    set staging_pin [lsearch -exact [lmap net $others {root_net $net}] $staging_n]
+    if {$staging_pin < 0} continue
+    set window [lindex $others [expr {1 - $staging_pin}]]
+    if {[$window getFirstOutput] eq "NULL"} continue
+    set window_cell [driver $window]
+    if {![string match OA21x* [[$window_cell getMaster] getName]] || [root_net [input_net $window_cell B]] ne $last_n} continue
+    lappend decisions [list $inst [[$iterm getMTerm] getName]]
+}
+if {[llength $decisions] != 1} {
+    error "eco: [llength $decisions] start decisions read cfg_run's QN, not one"
+}
+lassign [lindex $decisions 0] decision decision_pin
+puts "eco: start decision [$decision getName] ([[$decision getMaster] getName]) reads cfg_run on $decision_pin"
+set start_n [add_net eco_stop_start_n]
+join_pins [take_spare OR2x2 {} [list $decision $decision [find_inst cfg_run_reg] [driver $error_stop]]] [dict create A $run_n B $error_stop Y $start_n]
+join_pins $decision [dict create $decision_pin $start_n]
+
 # READ-BACK
 # The register part of transfer bit 9, active low, also falls for a CTRL read with the field set.
 set register_bit [add_net eco_stop_register_bit]
