@@ -80,19 +80,20 @@ ECO: error-stop*). Release 1.4's three databases are unchanged.
   tool that checks for unclocked registers lists them; the spare map names
   them.
 - ``ess_slice-error-stop`` (``build/ess_slice_error_stop/views``) is the spare
-  base with ``CTRL[9] stop_on_error`` made from ten of its spares in metal
-  only (see *ess_slice interface*, Stop on error). Nothing changes at the pins
-  or in the base layers. The netlist, the GDS above the base layers and the
-  timing views are new, and scan chain 9 has 651 flops. Firmware that writes
-  ``CTRL`` with bit 9 clear sees release 1.2's behaviour. With bit 9 set, a
-  group whose start is decided in the cycle of an error report still runs in
-  full before the engine stops.
+  base with ``CTRL[9] stop_on_error`` made from eleven of its spares in metal
+  only (see *ess_slice interface*, Stop on error, and the run record
+  *Metal-only ECO: error-stop, start mended*; the README names the release
+  that carries it). Nothing changes at the pins or in the base layers. The
+  netlist, the GDS above the base layers and the timing views are new, and
+  scan chain 9 has 651 flops. Firmware that writes ``CTRL`` with bit 9 clear
+  sees release 1.2's behaviour.
 
 The spare map ``eco/spares/spare_map.csv`` lists each spare with its cell,
 place, group, dont_touch and whether its inputs are still tied. It is the list
 for the next metal-only change, and it is written from the database by
 ``eco/spares/spare_map.tcl``. An ECO on the error-stop database must treat the
-ten spares that the run record *Metal-only ECO: error-stop* names as used.
+eleven spares that the run record *Metal-only ECO: error-stop, start mended*
+names as used.
 
 Revision B
 ==========
@@ -130,8 +131,9 @@ For an integrator the changes are these:
   grade 1.125 GHz), which the abstract's obstructions hide from the top.
 - Revision B's spare map, ``revision_b/spare_map.csv``, replaces release
   1.5's for any later metal-only change. It has the same columns, and all 512
-  spares in it are unused. The ten spares that the error-stop ECO used are
-  not in revision B, because the field is synthesized from RTL.
+  spares in it are unused. The eleven spares that the error-stop ECO uses are
+  not in revision B, because the field and the start decision are synthesized
+  from RTL.
 - Scan keeps 12 chains from ``scan_in[i]`` to ``scan_out[i]``. The flow
   stitches them before the spares are placed, so they hold functional flops
   only, and no spare flop is on a chain. Their lengths and order are

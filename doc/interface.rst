@@ -522,27 +522,17 @@ empty input.
 Stop on error
 -------------
 
-In release 1.5's ECO database (``ess_slice-error-stop``) and in revision B
-(``ess_slice_b``) firmware can have the engine stop on an index error instead
-of polling ``ERRORS`` while groups keep starting. While
+In the error-stop database (``ess_slice-error-stop``, run record *Metal-only
+ECO: error-stop, start mended*) and in revision B (``ess_slice_b``, run record
+*Revision B: second full run*) firmware can have the engine stop on an index
+error instead of polling ``ERRORS`` while groups keep starting. While
 ``CTRL.stop_on_error`` is set, every cycle in which a lane reports an index
 error also clears ``CTRL.run``, at the same ``clk`` edge that sets the lane's
 ``ERRORS`` bit. The group in flight completes and no further group starts. A
 start decided in the cycle of the report is held off too, because the start
 decision reads run together with the report of its own cycle. With the field
-clear the slice behaves as release 1.2.
-
-Release 1.5's database does not hold off a start decided in the cycle of the
-report, and such a group runs in full before the engine stops. This happens
-in two cycles of a group:
-
-- group cycle 255, for an error first found at step 62 in slot 3, where the
-  staged group starts back to back,
-- group cycle 259, for an error found only after step 63 in slot 3, where a
-  group whose staging filled after cycle 255 starts from idle.
-
-Errors reported in any other cycle stop the engine in release 1.5 as in
-revision B.
+clear the slice behaves as release 1.2. The README names the release that
+carries each database.
 
 The field is a core-domain configuration bit like the other ``CTRL`` fields,
 so an AXI reset alone keeps it. After a stop, ``CTRL`` reads with run clear and
@@ -631,8 +621,8 @@ correct and the testbench must accept either.
    * - group start and priming
      - the group waits until priming ends
 
-The stop on error of release 1.5's ECO database adds the cases under Engine
-control, Stop on error.
+The stop on error of the error-stop database and revision B adds the cases
+under Engine control, Stop on error.
 
 Resets
 ======

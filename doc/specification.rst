@@ -1211,10 +1211,9 @@ Revision B
 ==========
 
 Revision B is a new implementation of ``ess_slice`` at 1.0625 GHz, built from
-RTL through every stage of the flow. Its function is release 1.5's, which is
-release 1.1 with ``STATUS.group_lanes`` and ``CTRL[9] stop_on_error``, with
-the group start decision also reading the error report of its own cycle
-(*ess_slice interface*, Stop on error), and it drops into the same slice
+RTL through every stage of the flow. Its function is that of the error-stop
+database, which is release 1.1 with ``STATUS.group_lanes`` and ``CTRL[9]
+stop_on_error`` (*ess_slice interface*, Stop on error), and it drops into the same slice
 array as release 1.1's layout. Inside the block the
 spares are placed by the flow among the cells they serve, the standard cells
 are to draw less power and take less area than in release 1.5, and the grid
@@ -1227,14 +1226,12 @@ Revision B builds in ``build/ess_slice_b`` on 8 threads whatever
 and the make rules of ``revision_b/revision_b.mk``. Its sources in
 ``build/ess_slice_b_source`` are the error-stop ECO's patched copy of the
 released RTL and bench (the status-lanes patches, then the error-stop
-patches), with revision B's own modules from ``revision_b/rtl/`` in place of
-the released ones and the patches in ``revision_b/patches/`` on top. The only
+patches with the start decision's ``start_enable`` and the bench run
+``stop_start``, see Metal-only ECO: stop on error), with revision B's own
+modules from ``revision_b/rtl/`` in place of the released ones. The only
 own module is ``ess_sram_256x64``, the index macro wrapper with a clock gate
-(see Index macro clock gates). ``stop_start.patch`` gives the column fetch
-``start_enable``, which is ``cfg_run & ~error_stop`` from the configuration
-bank, in place of ``cfg_run`` in the start decision, and
-``stop_start_tb.patch`` adds the bench run ``stop_start`` that ``make
-check-stop-start`` runs. The design file
+(see Index macro clock gates). ``make check-stop-start`` runs ``stop_start``
+on revision B's copy. The design file
 ``revision_b/design.json`` points the testbench, coverage, mutants and
 equivalence at these sources, so they judge revision B's RTL.
 
@@ -1246,14 +1243,12 @@ What stays and what changes
    :widths: 22 39 39
 
    * - Item
-     - Release 1.5 (``ess_slice-error-stop``)
+     - ``ess_slice-error-stop``
      - Revision B
    * - function
      - release 1.1 with ``STATUS.group_lanes`` and ``CTRL[9]
-       stop_on_error``; a start decided in the cycle of an error report
-       still runs
-     - the same, with that start held off, synthesized from the patched
-       RTL
+       stop_on_error``
+     - the same, synthesized from the patched RTL
    * - ports, pins, pin order, outline
      - release 1.1's
      - release 1.1's, held by the ``[frozen]`` check
@@ -1270,7 +1265,7 @@ What stays and what changes
        error-stop ECO added by script
      - new, from synthesis on
    * - spares
-     - 512 in the fill of the status-lanes ECO's layout, ten of them used
+     - 512 in the fill of the status-lanes ECO's layout, eleven of them used
        by the error-stop ECO
      - 512 placed by the flow after placement, none used
    * - grid below M9
@@ -1574,7 +1569,8 @@ Release 2.0
 Release 2.0 holds the block's current databases, revision B for 136 GBd and
 the speed grade for 144 GBd. Release 1.5's four databases of release 1.1's
 layout (``ess_slice``, ``ess_slice-status``, ``ess_slice-spares`` and
-``ess_slice-error-stop``) keep building unchanged.
+``ess_slice-error-stop``) keep building, the last with its start decision
+mended.
 
 .. list-table::
    :header-rows: 1
@@ -1800,12 +1796,11 @@ registers. A core reset clears it to 0, and an AXI reset alone keeps it.
 While it is set, every cycle in which a lane reports an index error also
 clears ``CTRL.run``, at the same clock edge that sets the lane's ``ERRORS``
 bit. The report counts whether or not that bit was already set. The group in
-flight completes and no further group starts, as if firmware had written
-run = 0 in that cycle. A write of run = 0 does not stop a start decided in
-the cycle it is applied, and neither does the report, so a group whose start
-falls in the cycle of a report runs in full. This happens after reports in
-group cycles 255 and 259 (*ess_slice interface*, Stop on error). Revision B
-holds that start off, and the error-stop database keeps the behaviour.
+flight completes and no further group starts. The start decision reads run
+together with the report of its own cycle, so no group starts in the cycle of
+a report either. The one exception is an error found at the last step of a
+block, which is reported after the next group of back-to-back operation has
+started: that group runs in full, and no group after it starts.
 
 With the field clear the block behaves as release 1.2. Nothing else changes
 at the ports or in the registers. The outcomes where a stop meets a register
@@ -1821,13 +1816,27 @@ other ``CTRL`` fields on the same gated clock. The stop
    error_stop = cfg_stop_on_error & (index_error[0] | index_error[1])
 
 is added to the enable of the configuration clock gate and clears
-``cfg_run``. ``CTRL`` reads the field back in bit 9.
+``cfg_run``. ``CTRL`` reads the field back in bit 9. A second patch,
+``stop_start.patch``, gives the column fetch
+
+   start_enable = cfg_run & ~error_stop
+
+from the configuration bank in place of ``cfg_run`` in the start decision,
+which is the group's cycle −1, while the lattice access and the fill keep
+``cfg_run``.
 
 The patched copy is built in ``build/ess_slice_error_stop_source`` and
 synthesized with the released script for the equivalence proof. The
 testbench is the locked bench with the status-lanes patch and this patch.
 Its new cases go into the existing ``registers``, ``corners`` and
-``core_reset`` runs, so the bench keeps its twelve runs.
+``core_reset`` runs, so the bench keeps its twelve runs. ``stop_start_tb.patch``
+adds the directed run ``stop_start``, 20 passes in which a report meets a
+start decision in group cycle 255 or 259, with cases from
+``model/make_stop_start_cases.py``. The design file is full at twelve runs,
+so ``stop_start`` runs apart: ``make check-stop-start-released`` on the
+patched copy, where every pass must pass, and ``make
+check-stop-start-unmended`` on the copy without ``stop_start.patch``, where
+every pass must fail on the group that starts after the report.
 
 Netlist edit
 ------------
@@ -1836,7 +1845,8 @@ The netlist change uses spare cells of the base only:
 
 - one spare flop holds the field,
 - spare gates form its write path, the clear of run, the enable of the
-  configuration gate and read-back bit 9.
+  configuration gate, read-back bit 9 and the run input of the start
+  decision.
 
 No cell is added, removed, resized or moved, and no flavour swap follows.
 OpenROAD refuses to connect or disconnect a pin of a dont_touch instance, so
@@ -1848,7 +1858,8 @@ metal. The tree keeps its cells and places, and the added load is in the
 sign-off timing. The flop also joins the nearest ``core_clk`` scan chain in
 metal, which grows from 650 to 651 flops, and the ECO has its own chain list.
 The scan shift simulation runs on the ECO's netlist. The spares used, the
-nets and the slacks are listed in the run record eco-error-stop.
+nets and the slacks are listed in the run record *Metal-only ECO:
+error-stop, start mended* (eco-error-stop-2).
 
 Sign-off
 --------

@@ -397,8 +397,20 @@ figure on a path through a macro is an estimate. Each run has a record beside th
      - 0
      - 7,099.57 um² with spares, 53 um² over the goal; check-clock fails at FF (72.4 ps)
 
+   * - `eco-error-stop-2 <eco-error-stop-2.rst>`_
+     - 10db395
+     - the error-stop ECO again from release 1.1's route on, its start decision mended from one more
+       spare, ``--record``: SIGNOFF PASS with the lock compared, frozen base_layers
+     - +9.4 ps extracted
+     - 0
+     - +5.8 ps extracted
+     - no new checker marker after 3 rounds
+     - passed
+     - 27 nets rerouted, new paths +72.4 ps setup and +14.7 ps hold at worst; check-power fails at
+       68.1% half load (listed)
+
 ``signoff.csv`` holds the main figures of the latest run of each configuration with ``--record``:
 closure-fanout for ``ess_slice``, eco-status-lanes for ``ess_slice-status``, grade-tree for
-``ess_slice_fast``, spares for ``ess_slice-spares``, eco-error-stop for
+``ess_slice_fast``, spares for ``ess_slice-spares``, eco-error-stop-2 for
 ``ess_slice-error-stop`` and revision-b-2 for ``ess_slice_b``. The check
 ``record`` holds later runs within 2% of them.

@@ -32,13 +32,13 @@ ess_slice-error-stop,core_area_um2,28057.6
 ess_slice-error-stop,die_area_um2,29529.8
 ess_slice-error-stop,excepted_endpoints,0
 ess_slice-error-stop,exceptions,2
-ess_slice-error-stop,hold_slack_ns,0.006732
+ess_slice-error-stop,hold_slack_ns,0.005839
 ess_slice-error-stop,period_ns,0.94118
 ess_slice-error-stop,power_mw,50.9278
-ess_slice-error-stop,setup_slack_ns,0.009374
-ess_slice-error-stop,synth_cells,46095
+ess_slice-error-stop,setup_slack_ns,0.009372
+ess_slice-error-stop,synth_cells,45886
 ess_slice-error-stop,timed_endpoints,33474
-ess_slice-error-stop,wire_length_um,547384
+ess_slice-error-stop,wire_length_um,547400
 ess_slice-spares,bench_amplitudes_per_cycle,2
 ess_slice-spares,bench_cycles,59753
 ess_slice-spares,bench_full_from_ns,38602.7

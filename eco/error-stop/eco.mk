@@ -54,7 +54,8 @@ eco-stop: eco-spares eco-stop-source
 	$(MAKE) --no-print-directory BUILD=$(STOP_BUILD) FINISH_FROM=eco_stop VIEW_SPARES=$(SPARES_DIR)/spare_map.csv views
 
 # SIGN-OFF OF THE METAL-ONLY ECO
-# The scan check reads the ECO's own chain list, in which the field's flop follows cfg_run.
+# The scan check reads the ECO's own chain list, in which the field's flop follows cfg_run, and the directed run
+# stop_start judges the patched sources.
 .PHONY: signoff-stop
 STOP_CHECKS = \
 	scripts/check_vt_share.py $(STOP_BUILD)/final.v || status=1; \
@@ -63,7 +64,8 @@ STOP_CHECKS = \
 	BUILD_DIR=$(STOP_BUILD) SCAN_STAGE=final SCAN_CHAINS=$(STOP_BUILD)/scan_chains_clock.txt \
 	    SCAN_SPARES=$(SPARES_DIR)/spare_map.csv CHECK_DIR=$(STOP_BUILD)/checks/scan scripts/check_scan.sh || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(STOP_BUILD) BUILD_DIR=$(STOP_BUILD) CHECK_DIR=$(STOP_BUILD)/checks \
-	    POWER_DIR=$(STOP_BUILD)/power POWER_REPORTS=$(STOP_BUILD)/power_reports -k check-clock check-power power-reports || status=1
+	    POWER_DIR=$(STOP_BUILD)/power POWER_REPORTS=$(STOP_BUILD)/power_reports -k check-clock check-power power-reports || status=1; \
+	$(MAKE) --no-print-directory check-stop-start-released || status=1
 
 signoff-stop: eco-stop
 	@status=0; \

@@ -56,9 +56,9 @@ endef
 check-stop-start: $(STOP_START)/revision_b/obj/Vess_slice_tb
 	$(call stop_start_run,revision_b,revision B's sources)
 
-# RELEASE 1.5
+# ERROR-STOP DATABASE
 check-stop-start-released: $(STOP_START)/released/obj/Vess_slice_tb
-	$(call stop_start_run,released,release 1.5's error-stop sources)
+	$(call stop_start_run,released,the error-stop sources)
 
 # BAD INPUT
 # Without the mend the start goes ahead, so each pass run alone must fail on the group that follows. That group
