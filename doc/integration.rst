@@ -99,8 +99,8 @@ Revision B
 ==========
 
 Revision B (``ess_slice_b``) is a new layout of the block at 1.0625 GHz with
-release 1.5's function, built from RTL with its spares placed by the flow
-and lower standard-cell power and area as its aim (see *ess_slice
+the error-stop database's function, built from RTL with its spares placed by
+the flow and lower standard-cell power and area as its aim (see *ess_slice
 specification*, Revision B). In release 2.0 it is the block for 136 GBd, in
 place of the error-stop database, and the speed grade stays the block for
 144 GBd. The figures in the rest of these notes are release 1.1's. Revision

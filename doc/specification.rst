@@ -20,8 +20,8 @@ indices this consumes 3.5 client bits per cycle on average. The 256 slices of
 the DSP together give 544 G amplitudes/s, which is 136 GBd on four real
 dimensions.
 Release 2.0 holds two implementations of the block. Revision B is a new
-layout at 1.0625 GHz for 136 GBd with release 1.5's function (see Revision B),
-and the speed grade at 1.125 GHz serves 144 GBd with release 1.2's function
+layout at 1.0625 GHz for 136 GBd with the error-stop database's function
+(see Revision B), and the speed grade at 1.125 GHz serves 144 GBd with release 1.2's function
 (see Speed grade 1.125 GHz). Both have the same ports and layout edges as
 release 1.1.
 

@@ -14,8 +14,8 @@ B_SPARES  := $(B_DIR)/spare_map.csv
         signoff-revision-b
 
 # SOURCES
-# Revision B's function is release 1.5's, so its sources are the error-stop ECO's patched copy with revision B's
-# own modules in place of the released ones.
+# Revision B's function is the error-stop database's, so its sources are the error-stop ECO's patched copy with
+# revision B's own modules in place of the released ones.
 
 $(B_SOURCE)/source.stamp: $(STOP_SOURCE)/source.stamp FORCE
 	$(call stamp,$(STOP_SOURCE)/source.stamp $(sort $(wildcard $(B_DIR)/rtl/*.sv)))
